@@ -5,9 +5,12 @@ checks_default_goal := $(.DEFAULT_GOAL)
 
 CHECKS_DIR ?= build/checks
 CHECKS_THREADS ?= 3
-FINAL_ODB ?= build/flow/final.odb
-FINAL_GDS ?= build/flow/final.gds
-FINAL_SPEF ?= build/flow/final.spef
+# Judge the routed stage that sign-off names, with its nominal parasitics for
+# the typical-corner power and IR checks
+FINAL_STAGE ?= eco
+FINAL_ODB ?= build/flow/$(FINAL_STAGE).odb
+FINAL_GDS ?= build/flow/$(FINAL_STAGE).gds
+FINAL_SPEF ?= build/flow/$(FINAL_STAGE)_nominal.spef
 SCAN_CHAINS ?= build/flow/scan_chains.txt
 CHECKS_SDC ?= constraints/sheetra_func.sdc
 BENCH_FILES ?= tb/sheetra_tb.sv
