@@ -135,10 +135,14 @@ $(WORKLOAD_DIR)/sim: $(checks_cells) $(WORKLOAD_NETLIST) $(BENCH_FILES) scripts/
 $(WORKLOAD_DIR)/workload.log: $(WORKLOAD_DIR)/sim
 	$(call checks_run,$@,$(workload_run),^BENCH PASS)
 
+# Dump into a partial file and keep it only once the window has ended, since a
+# run that stops early leaves a short dump that make would otherwise take as done
 $(WORKLOAD_DIR)/%.vcd: $(WORKLOAD_DIR)/workload.log
 	@python3 scripts/workload_windows.py $< $* $(WINDOW_MAX_NS) > $(WORKLOAD_DIR)/$*.window
+	@rm -f $@.part
 	$(call checks_run,$(WORKLOAD_DIR)/$*.dump.log,$(workload_run) $$(cat $(WORKLOAD_DIR)/$*.window) \
-	    +dump_file=$@,^workload_trace: dumping)
+	    +dump_file=$@.part,^workload_trace: window ends)
+	@mv $@.part $@
 
 sram_enables: $(WORKLOAD_DIR)/workload.log
 	$(call checks_run,$(WORKLOAD_DIR)/sram_enables.log,python3 scripts/sram_enables.py $<,^sram_enables: PASS)

@@ -21,6 +21,7 @@ if len(sys.argv) not in (3, 4) or sys.argv[2] not in WINDOWS:
 longest = float(sys.argv[3]) if len(sys.argv) == 4 else None
 
 figures = {}
+passed = False
 try:
     with open(sys.argv[1]) as log:
         for line in log:
@@ -30,8 +31,16 @@ try:
                     figures[fields[1]] = float(fields[2])
                 except ValueError:
                     fail(f"unreadable figure line: {line.strip()}")
+            elif "BENCH FAIL" in line:
+                fail(f"the workload failed: {line.strip()}")
+            elif line.strip() == "BENCH PASS":
+                passed = True
 except OSError as problem:
     fail(f"cannot read {sys.argv[1]}: {problem.strerror}")
+
+# Take windows only from a passing run, because make keeps the log of a failed one
+if not passed:
+    fail(f"{sys.argv[1]} has no BENCH PASS line")
 
 start_name, end_name = WINDOWS[sys.argv[2]]
 for name in (start_name, end_name):
