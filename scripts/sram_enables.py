@@ -49,6 +49,8 @@ for line in lines:
         error(f"{fields[4]} {fields[1]}_MEN still high at the end, since cycle {fields[2]}")
     elif fields[0] == "sram_monitor_end" and len(fields) == 4:
         ended.add(fields[3])
+    elif fields[0].startswith("sram_"):
+        fail(f"unparsed monitor line: {line.strip()}")
     elif line.strip() == "BENCH PASS":
         bench_passed = True
     elif "BENCH FAIL" in line:
@@ -141,6 +143,12 @@ for bank in results:
                   f"outside busy and {writes} writes")
 
 print(f"sram_enables: {cancel_sweeps} CANCEL write-backs, {capture_words} capture words, {host_copies} host copies")
+
+# Refuse a run that never opened a write window, since its write rules went unchecked
+if not cancel_sweeps:
+    error("the workload wrote back no CANCEL sweep")
+if not capture_words:
+    error("the workload wrote no capture word")
 print(f"FIGURE sram_enable_errors {len(errors)}")
 if errors:
     fail(f"{len(errors)} enable windows out of place")
