@@ -14,7 +14,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 source $sdc_dir/sheetra_test.sdc
 
-# Masked output
+# Masked outputs
 # The tester does not strobe spi_miso in capture cycles, because its falling-edge
 # launch flop and the 16 mA pad leave no window at 120 MHz. Shift mode times it.
 set_false_path -to [get_ports spi_miso]
+
+# The chain tails are unloaded in the shift that follows a capture pulse, so
+# the tester does not strobe scan_out in capture cycles either.
+set_false_path -to [get_ports {scan_out[*]}]

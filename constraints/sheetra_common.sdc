@@ -28,11 +28,11 @@ set_max_delay 12.0 -from [get_clocks clk] -to [get_ports {irq busy fe_en}]
 
 # Scan ports
 # The scan data pins of the flops are timed in every mode, whatever scan_en
-# holds, so the scan ports take the mode's tester share of the clk period.
-source /opt/signoff/sdc.tcl
+# holds, so the scan ports take the mode's tester share of the clk period,
+# counted from the clk pad edge.
 set scan_budget [expr {$port_share * [get_property [get_clocks clk] period]}]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}[at_mean_arrival clk] -max $scan_budget $scan_inputs
-set_input_delay {*}[at_mean_arrival clk] -min 0.0 $scan_inputs
-set_output_delay {*}[at_mean_arrival clk] -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max $scan_budget $scan_inputs
+set_input_delay -clock clk -min 0.0 $scan_inputs
+set_output_delay -clock clk -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]

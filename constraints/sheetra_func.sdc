@@ -41,18 +41,19 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Port budgets
-source /opt/signoff/sdc.tcl
+# Budgets count from the clock edge at the pad. Input hold is met by delay on
+# the input paths, because the clock reaches the registers 2 to 3 ns after it.
 
 # Front-end samples
 set fe_inputs [get_ports {fe_i[*] fe_q[*]}]
-set_input_delay {*}[at_mean_arrival fe_clk] -max 110.0 $fe_inputs
-set_input_delay {*}[at_mean_arrival fe_clk] -min 2.0 $fe_inputs
+set_input_delay -clock fe_clk -max 110.0 $fe_inputs
+set_input_delay -clock fe_clk -min 2.0 $fe_inputs
 
 # SPI
 # The host launches MOSI and CS_N on the falling edge and the chip samples them
 # on the rising one. The deassertion of spi_cs_n is timed as recovery to spi_sck.
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set_input_delay {*}[at_mean_arrival spi_sck] -clock_fall -max 40.0 $spi_inputs
-set_input_delay {*}[at_mean_arrival spi_sck] -clock_fall -min 0.0 $spi_inputs
-set_output_delay {*}[at_mean_arrival spi_sck] -max 35.0 [get_ports spi_miso]
-set_output_delay {*}[at_mean_arrival spi_sck] -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sck -clock_fall -max 40.0 $spi_inputs
+set_input_delay -clock spi_sck -clock_fall -min 0.0 $spi_inputs
+set_output_delay -clock spi_sck -max 35.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]

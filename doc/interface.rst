@@ -29,7 +29,7 @@ pin                 side  dir    function
 ``test_mode``       south in     scan test mode, low in normal operation
 ``scan_en``         north in     scan shift enable
 ``scan_in[3:0]``    north in     scan chain inputs
-``scan_out[3:0]``   north out    scan chain outputs
+``scan_out[3:0]``   north out    scan chain outputs, low while ``test_mode`` is low
 =================== ===== ====== ===================================================
 
 The ring has 16 slots a side. Core supply is six VDD and six VSS pads, and each

@@ -336,7 +336,8 @@ With ``test_mode`` high, clock muxes put the ``fe_clk`` and ``spi_sck`` register
 on ``clk``, the reset synchronizers and the ``spi_cs_n`` reset are bypassed by
 ``rst_n``, and every clock gate's test enable follows ``scan_en``. Four balanced
 scan chains run from ``scan_in[3:0]`` to ``scan_out[3:0]``, shift at 20 MHz and
-capture at 120 MHz.
+capture at 120 MHz. Each ``scan_out`` pin shows the last flop of its chain while
+``test_mode`` is high and stays low while it is low.
 
 Clock gating
 ------------
@@ -514,6 +515,26 @@ clock leads its address, enable and write-data registers by about 0.6 to 0.8 ns
 at the slow corner. That lead gives the read path into R1 its margin and covers
 the SRAM's input hold of 0.9 to 1.0 ns, with delay cells in the channel where it
 falls short.
+
+Registers that launch or capture at a pin are clocked at the mean register
+arrival of their clock, because the board budgets are met from the pad edge and
+the tester skews every pin alike. The ungated registers behind ``irq``, ``busy``
+and ``fe_en`` sit on the short branch of the tree, so a chain of buffers ahead of
+each clock pin brings it to the mean. The ``clk`` input of each test clock mux is
+tapped at the root and delayed in the same way, which puts the ``fe_clk`` and
+``spi_sck`` registers at the mean of ``clk`` in scan shift and capture. A tree
+net with more than 8 loads, or with a register over 300 um from its driver, is
+split into groups of at most 8 loads within 300 um, each behind its own buffer.
+
+Port timing
+~~~~~~~~~~~
+
+Every port budget counts from the clock edge at the pad. Inputs are captured 2
+to 3.5 ns after that edge at the slow corner, so input hold is met by delay on the
+input paths. In scan shift and capture the tester holds ``rst_n`` high, and reset
+paths are timed only in normal operation. The tester strobes ``scan_out`` and
+``spi_miso`` only in shift. ``scan_out`` is the last flop of its chain gated by
+``test_mode``, so it stays low in normal operation.
 
 Timing budgets
 ~~~~~~~~~~~~~~

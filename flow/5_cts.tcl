@@ -2,18 +2,13 @@
 
 source flow/settings.tcl
 source flow/timing.tcl
-set_thread_count 4
+set_thread_count $thread_count
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
 # Load placed design
 read_db $flow_dir/4_place.odb
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach lib $libs($corner) {
-        read_liberty -corner $corner $lib
-    }
-}
+load_corners
 read_constraints constraints/sheetra_func.sdc
 set_estimates
 set_dont_use $dont_use_cells
@@ -45,6 +40,24 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Lifted [llength $sram_clock_pins] SRAM clock pins"
+
+# Lift the clk legs of the test clock muxes
+# In test mode the fe_clk and spi_sck registers take clk through a mux. Its
+# clk input is tapped after the tree at the point that brings those registers
+# to the mean arrival of clk, where their port paths are timed.
+set test_mux_pins {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_mux2* [[$inst getMaster] getName]] || ![string match *clock_mux* [$inst getName]]} {
+        continue
+    }
+    set iterm [$inst findITerm A1]
+    lappend test_mux_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+}
+if {[llength $test_mux_pins] != 2} {
+    error "expected two test clock muxes, found [llength $test_mux_pins]"
+}
+puts "Lifted [llength $test_mux_pins] test clock mux inputs"
 
 # Build tree
 # IHP's Liberty allows a fanout of 8, which binds the clock nets too. Dummy
@@ -101,11 +114,231 @@ foreach net $tapped_nets {
 }
 puts "Tapped [llength $tapped_nets] gate outputs for SRAM clocks, $split_count through a buffer of their own"
 
+# Split clock nets over the fanout limit or span
+# A few gated branches come out of the tree builder with 16 loads on one
+# buffer, or with a register several hundred um from its driver. The loads
+# of such a net are split into groups of at most 8 within 300 um, and each
+# group gets a buffer of its own at its centre.
+proc load_groups {loads} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= 8 && $width + $height <= [ord::microns_to_dbu 300.0]} {
+        return [list $loads]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+}
+
+set split_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set box [$driver getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set loads {}
+    set far 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend loads [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y]
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![string match *lgcp* [$master getName]] &&
+            abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 300.0]} {
+            incr far
+        }
+    }
+    if {[llength $loads] <= 8 && $far == 0} {
+        continue
+    }
+    set groups [load_groups $loads]
+    if {[llength $groups] < 2} {
+        continue
+    }
+    foreach group $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
+            -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clock_split_$split_buffers -net_name clock_split_$split_buffers
+        incr split_buffers
+    }
+}
+puts "Split clock nets with $split_buffers buffers"
+
 # Time with the built tree
 set sdc_file constraints/sheetra_func.sdc
 source flow/reload_constraints.tcl
 estimate_parasitics -placement
 detailed_placement
+estimate_parasitics -placement
+
+proc late_arrival {pin_name corner} {
+    set vertex [lindex [[get_pins $pin_name] vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[lindex [$path tag] 1] eq $corner} {
+            set latest [expr {$latest eq "" ? [$path arrival] : max($latest, [$path arrival])}]
+        }
+    }
+    $paths finish
+    if {$latest eq ""} {
+        return ""
+    }
+    return [sta::time_sta_ui $latest]
+}
+
+proc launching_register {net} {
+    for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+            return [$inst getName]/CLK
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+# Mean late arrival at a list of pins, at the slow corner
+proc mean_arrival {pins} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [late_arrival $pin slow]
+        if {$arrival ne ""} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "no clock arrives at [lindex $pins 0] and the rest of its group"
+    }
+    return [expr {$total / $count}]
+}
+
+# Registers that a clock pin feeds, through buffers and gates but not inverters
+proc clock_sinks {iterm} {
+    set sinks {}
+    set pending [list [$iterm getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            set inst [$load getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] && ![string match *lgcp* [$master getName]]} {
+                if {[[$load getMTerm] getName] eq "CLK" && ![$master isBlock]} {
+                    lappend sinks [$inst getName]/CLK
+                }
+            } elseif {![string match sg13g2_inv* [$master getName]] && ![$master isBlock]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# Delay a clock pin until its registers reach a target arrival
+# Buffers are added ahead of the pin one at a time and the arrival is read
+# again after each, so the registers land within 0.15 ns below the target.
+set clock_delay_count 0
+proc delay_clock_pin {pin_name sinks target} {
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    set box [$iterm getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    set added 0
+    while {[mean_arrival $sinks] < $target - 0.15 && $added < 16} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pin_name] -location $location \
+            -buffer_name clock_delay_$::clock_delay_count -net_name clock_delay_$::clock_delay_count
+        estimate_parasitics -placement
+        incr ::clock_delay_count
+        incr added
+    }
+    return [list $added [mean_arrival $sinks]]
+}
+
+# Measure the mean register arrival of clk in test mode
+enter_test_view 0
+set clock_pad [$block findInst u_pad_clk.u_cell]
+if {$clock_pad eq "NULL"} {
+    error "no clk pad cell u_pad_clk.u_cell"
+}
+set clock_root [[$clock_pad findITerm p2c] getNet]
+foreach entry $test_mux_pins {
+    [lindex $entry 0] connect $clock_root
+}
+estimate_parasitics -placement
+set register_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match *lgcp* [$master getName]] &&
+        [$inst findITerm CLK] ne "NULL"} {
+        lappend register_pins [$inst getName]/CLK
+    }
+}
+set clock_mean [mean_arrival $register_pins]
+puts [format "Clock mean arrival %.3f ns over %d registers" $clock_mean [llength $register_pins]]
+
+# Tap the test clock muxes at the root and delay them to the mean
+foreach entry $test_mux_pins {
+    set iterm [lindex $entry 0]
+    set pin_name [[$iterm getInst] getName]/A1
+    set sinks [clock_sinks [[$iterm getInst] findITerm X]]
+    lassign [delay_clock_pin $pin_name $sinks $clock_mean] added arrival
+    puts [format "Test clock %s: %d delay buffers, register arrival %.3f ns" $pin_name $added $arrival]
+}
+
+# Delay the status registers to the mean
+# irq, busy and fe_en are launched by ungated registers on the short branch of
+# the tree, which the port paths want at the mean arrival.
+foreach port {irq busy fe_en} {
+    set pad [$block findInst u_pad_$port.u_cell]
+    set register [launching_register [[$pad findITerm c2p] getNet]]
+    if {$register eq ""} {
+        error "no register launches $port"
+    }
+    lassign [delay_clock_pin $register [list $register] $clock_mean] added arrival
+    puts [format "Status register %s: %d delay buffers, arrival %.3f ns" $register $added $arrival]
+}
+leave_test_view
+detailed_placement
+estimate_parasitics -placement
 
 # Repair setup and hold
 # Slow-corner setup and fast-corner hold both bind, so both corners stay
@@ -134,16 +367,19 @@ if {[llength $chained] > 0} {
     repair_timing -setup -setup_margin 0.05 -skip_buffering
 }
 
+# Repair capture-mode setup
+# At-speed capture puts the former crossing paths on clk at 8.333 ns.
+enter_test_view 0
+repair_timing -setup -setup_margin 0.05
+leave_test_view
+
 # Repair hold in every mode
-# Functional hold is repaired first, with setup guarding it. A second pass
-# with the test straps free then mends the shift and capture paths. It must
-# come second, because with the straps free the crossings read as deeply
-# negative setup and the repair stops guarding setup at all. Sign-off holds
-# the straps by case analysis in each mode.
+# Functional hold is repaired first, with setup guarding it. A second pass in
+# the test view, with scan_en free, mends the shift and capture paths.
 repair_timing -hold -hold_margin 0.04
-unset_case_analysis [get_ports {test_mode scan_en}]
+enter_test_view free
 repair_timing -hold -hold_margin 0.04
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+leave_test_view
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -152,44 +388,6 @@ estimate_parasitics -placement
 # The lead is the mean late arrival at the registers that drive an SRAM's
 # address, enable and write-data pins, less the arrival at its clock pins,
 # at the slow corner. Buffers and hold delay cells are walked back through.
-proc late_arrival {pin_name corner} {
-    set vertex [lindex [[get_pins $pin_name] vertices] 0]
-    set latest ""
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[lindex [$path tag] 1] eq $corner} {
-            set latest [expr {$latest eq "" ? [$path arrival] : max($latest, [$path arrival])}]
-        }
-    }
-    $paths finish
-    return [sta::time_sta_ui $latest]
-}
-
-proc launching_register {net} {
-    for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        if {[[$inst getMaster] isSequential]} {
-            return [$inst getName]/CLK
-        }
-        set inputs {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend inputs $iterm
-            }
-        }
-        if {[llength $inputs] != 1} {
-            return ""
-        }
-        set net [[lindex $inputs 0] getNet]
-    }
-    return ""
-}
-
 sta::worst_slack_cmd max
 set leads {}
 foreach inst [$block getInsts] {
@@ -251,36 +449,16 @@ if {[llength $leads] == 0} {
 }
 
 # Report figures
-set slow [sta::find_scene slow]
-set fast [sta::find_scene fast]
-set cells 0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isCore] && ![$master isFiller]} {
-        incr cells
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-    }
-}
-set micron [$block getDbUnitsPerMicron]
-set figures [list \
-    setup_wns_ns [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
-    setup_tns_ns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
-    hold_wns_ns [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
-    hold_tns_ns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] \
-    hold_wns_slow_ns [sta::time_sta_ui [sta::worst_slack_scene $slow min]] \
+set figures [concat [slack_figures] [list \
     sram_clock_lead_min_ns [tcl::mathfunc::min {*}$leads] \
     sram_clock_lead_max_ns [tcl::mathfunc::max {*}$leads] \
     sram_input_hold_ns [tcl::mathfunc::min {*}$sram_hold] \
     sram_read_setup_ns [tcl::mathfunc::min {*}$read_setup] \
-    chained_rebuffers [llength $chained] \
-    cells $cells \
-    cell_area_um2 [expr {round($cell_area / $micron / $micron)}]]
-set summary [open $report_dir/5_cts.txt w]
-foreach {key value} $figures {
-    puts $summary "$key [expr {[string is integer $value] ? $value : [format %.3f $value]}]"
-}
-close $summary
+    clock_mean_ns $clock_mean \
+    clock_split_buffers $split_buffers \
+    clock_delay_buffers $clock_delay_count \
+    chained_rebuffers [llength $chained]] [cell_figures]]
+write_figures $report_dir/5_cts.txt $figures
 puts [format "CTS: setup WNS %.3f ns, TNS %.1f ns, hold WNS %.3f ns, SRAM clock lead %.3f to %.3f ns" \
     {*}[lmap key {setup_wns_ns setup_tns_ns hold_wns_ns sram_clock_lead_min_ns sram_clock_lead_max_ns} {dict get $figures $key}]]
 

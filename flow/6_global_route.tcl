@@ -2,18 +2,13 @@
 
 source flow/settings.tcl
 source flow/timing.tcl
-set_thread_count 4
+set_thread_count $thread_count
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
 # Load clock tree database
 read_db $flow_dir/5_cts.odb
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach lib $libs($corner) {
-        read_liberty -corner $corner $lib
-    }
-}
+load_corners
 set ::clock_tree_built 1
 read_constraints constraints/sheetra_func.sdc
 set_estimates
@@ -154,18 +149,21 @@ if {$overflow > 0} {
 
 # Repair on routed wires
 # Long nets that placement estimates left on small drivers show up here with
-# their real slew, so slew, load and setup are repaired before hold. Hold is
-# repaired in the two passes used after the tree.
+# their real slew, so slew, load and setup are repaired before hold. Detailed
+# routing detours round the SRAM strips, and extraction reads 12% more
+# capacitance at the slow corner, so slew and load keep a fifth in hand. Setup
+# and hold are repaired in the passes used after the tree.
 estimate_parasitics -global_routing
-set slow [sta::find_scene slow]
-set fast [sta::find_scene fast]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
+enter_test_view 0
+repair_timing -setup -setup_margin 0.05
+leave_test_view
 repair_timing -hold -hold_margin 0.04
-unset_case_analysis [get_ports {test_mode scan_en}]
+enter_test_view free
 repair_timing -hold -hold_margin 0.04
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+leave_test_view
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -175,32 +173,11 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 
 # Report figures
-set cells 0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isCore] && ![$master isFiller]} {
-        incr cells
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-    }
-}
-set micron [$block getDbUnitsPerMicron]
-set figures [list \
-    setup_wns_ns [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
-    setup_tns_ns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
-    hold_wns_ns [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
-    hold_tns_ns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] \
-    hold_wns_slow_ns [sta::time_sta_ui [sta::worst_slack_scene $slow min]] \
+set figures [concat [slack_figures] [list \
     overflow $overflow \
     overflow_sram_mouths $mouth_overflow \
-    sram_input_diodes $diode_count \
-    cells $cells \
-    cell_area_um2 [expr {round($cell_area / $micron / $micron)}]]
-set summary [open $report_dir/6_global_route.txt w]
-foreach {key value} $figures {
-    puts $summary "$key [expr {[string is integer $value] ? $value : [format %.3f $value]}]"
-}
-close $summary
+    sram_input_diodes $diode_count] [cell_figures]]
+write_figures $report_dir/6_global_route.txt $figures
 puts [format "Global route: setup WNS %.3f ns, TNS %.1f ns, hold WNS %.3f ns, overflow %d" \
     {*}[lmap key {setup_wns_ns setup_tns_ns hold_wns_ns overflow} {dict get $figures $key}]]
 

@@ -2,18 +2,13 @@
 
 source flow/settings.tcl
 source flow/timing.tcl
-set_thread_count 4
+set_thread_count $thread_count
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
 # Load routed database
 read_db $flow_dir/7_detail_route.odb
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach lib $libs($corner) {
-        read_liberty -corner $corner $lib
-    }
-}
+load_corners
 set ::clock_tree_built 1
 read_constraints constraints/sheetra_func.sdc
 set block [ord::get_db_block]
@@ -64,22 +59,7 @@ write_verilog -remove_cells {sg13g2_fill_*} $flow_dir/final.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_*} $flow_dir/final_pg.v
 
 # Extract each corner
-# The kit's extraction rules are nominal. Capacitance is scaled by 1.12 at
-# the slow corner and by 0.88 at the fast one, the spread that sign-off uses.
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $flow_dir/final_nominal.spef
-set file [open $flow_dir/final_nominal.spef]
-set spef [read $file]
-close $file
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    set file [open $flow_dir/final_$corner.spef w]
-    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $spef]
-    close $file
-    read_spef -corner $corner $flow_dir/final_$corner.spef
-}
-unset spef
-set slow [sta::find_scene slow]
-set fast [sta::find_scene fast]
+extract_corners $flow_dir/final
 
 # Measure SRAM pin slack
 # Hold is read at every SRAM input, and setup at every register that takes
@@ -109,38 +89,20 @@ foreach inst [$block getInsts] {
 }
 
 # Report figures
-set cells 0
-set cell_area 0.0
 set fill_cells 0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isFiller]} {
+    if {[[$inst getMaster] isFiller]} {
         incr fill_cells
-    } elseif {[$master isCore]} {
-        incr cells
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
 }
-set micron [$block getDbUnitsPerMicron]
-set figures [list \
-    setup_wns_ns [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
-    setup_tns_ns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
-    hold_wns_ns [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
-    hold_tns_ns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] \
-    hold_wns_slow_ns [sta::time_sta_ui [sta::worst_slack_scene $slow min]] \
+set figures [concat [slack_figures] [list \
     sram_input_hold_ns [tcl::mathfunc::min {*}$sram_hold] \
     sram_read_setup_ns [tcl::mathfunc::min {*}$read_setup] \
     drc_markers $drc_count \
     antenna_violations $antenna_count \
     unrouted_nets [llength $unrouted] \
-    cells $cells \
-    fill_cells $fill_cells \
-    cell_area_um2 [expr {round($cell_area / $micron / $micron)}]]
-set summary [open $report_dir/8_finish.txt w]
-foreach {key value} $figures {
-    puts $summary "$key [expr {[string is integer $value] ? $value : [format %.3f $value]}]"
-}
-close $summary
+    fill_cells $fill_cells] [cell_figures]]
+write_figures $report_dir/8_finish.txt $figures
 puts [format "Finish: setup WNS %.3f ns, TNS %.1f ns, hold WNS %.3f ns, %d DRC markers, %d antenna violations" \
     {*}[lmap key {setup_wns_ns setup_tns_ns hold_wns_ns drc_markers antenna_violations} {dict get $figures $key}]]
 

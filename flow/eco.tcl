@@ -2,18 +2,13 @@
 
 source flow/settings.tcl
 source flow/timing.tcl
-set_thread_count 4
+set_thread_count $thread_count
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
 # Load final database
 read_db $flow_dir/final.odb
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach lib $libs($corner) {
-        read_liberty -corner $corner $lib
-    }
-}
+load_corners
 set ::clock_tree_built 1
 read_constraints constraints/sheetra_func.sdc
 set_estimates
@@ -46,20 +41,24 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# On a routed database the rebuffering moves fail here (RSZ-0074, a tree
-# that the router's wires do not close), so setup is repaired by sizing
-# alone. Pin swaps are left out too, because they move a net to another pin
-# of an unchanged cell and would leave its old wire behind. Hold is repaired
-# in the two passes of the tree stage, functional first and then with the
-# test straps free.
+# Slew and load are repaired first on the extracted wires. On a routed
+# database the rebuffering moves of setup repair fail (RSZ-0074, a tree that
+# the router's wires do not close), so setup is repaired by sizing alone. Pin
+# swaps are left out too, because they move a net to another pin of an
+# unchanged cell and would leave its old wire behind. Hold is repaired in the
+# two passes of the tree stage, functional first and then in the test view.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.04}]
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -sequence sizeup
+enter_test_view 0
+repair_timing -setup -setup_margin 0.02 -sequence sizeup
+leave_test_view
 repair_timing -hold -hold_margin $hold_margin
-unset_case_analysis [get_ports {test_mode scan_en}]
+enter_test_view free
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+leave_test_view
 
 # Legalize new and resized cells alone
 # Unchanged cells are locked, so the placer moves only what the repair made.
@@ -134,50 +133,14 @@ write_verilog -remove_cells {sg13g2_fill_*} $flow_dir/eco.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_*} $flow_dir/eco_pg.v
 
 # Extract again
-# The kit's extraction rules are nominal. Capacitance is scaled by 1.12 at
-# the slow corner and by 0.88 at the fast one, the spread that sign-off uses.
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $flow_dir/eco_nominal.spef
-set file [open $flow_dir/eco_nominal.spef]
-set spef [read $file]
-close $file
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    set file [open $flow_dir/eco_$corner.spef w]
-    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $spef]
-    close $file
-    read_spef -corner $corner $flow_dir/eco_$corner.spef
-}
-unset spef
+extract_corners $flow_dir/eco
 
 # Report figures
-set cells 0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isCore] && ![$master isFiller]} {
-        incr cells
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-    }
-}
-set micron [$block getDbUnitsPerMicron]
-set figures [list \
-    setup_wns_before_ns $setup_before \
-    hold_wns_before_ns $hold_before \
-    setup_wns_ns [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
-    setup_tns_ns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
-    hold_wns_ns [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
-    hold_tns_ns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] \
-    hold_wns_slow_ns [sta::time_sta_ui [sta::worst_slack_scene $slow min]] \
+set figures [concat [list setup_wns_before_ns $setup_before hold_wns_before_ns $hold_before] [slack_figures] [list \
     changed_cells [dict size $changed] \
     rerouted_nets [dict size $touched] \
     drc_markers $drc_count \
-    antenna_violations $antenna_count \
-    cells $cells \
-    cell_area_um2 [expr {round($cell_area / $micron / $micron)}]]
-set summary [open $report_dir/eco.txt w]
-foreach {key value} $figures {
-    puts $summary "$key [expr {[string is integer $value] ? $value : [format %.3f $value]}]"
-}
-close $summary
+    antenna_violations $antenna_count] [cell_figures]]
+write_figures $report_dir/eco.txt $figures
 puts [format "ECO: setup WNS %.3f to %.3f ns, hold WNS %.3f to %.3f ns, %d cells changed, %d DRC markers" \
     {*}[lmap key {setup_wns_before_ns setup_wns_ns hold_wns_before_ns hold_wns_ns changed_cells drc_markers} {dict get $figures $key}]]

@@ -134,6 +134,11 @@ lassign [pad_net $block u_pad_scan_en p2c] enable_iterm enable_net
 if {$enable_net eq "NULL"} {
     error "scan: the scan_en pad drives no net"
 }
+lassign [pad_net $block u_pad_test_mode p2c] test_mode_iterm test_mode_net
+if {$test_mode_net eq "NULL"} {
+    error "scan: the test_mode pad drives no net"
+}
+set scan_out_gate_master [[ord::get_db] findMaster sg13g2_and2_1]
 set report [open $flow_dir/scan_chains.txt w]
 puts $report "# Each chain line gives the index and the flop count, then its flops from scan_in to scan_out"
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -153,10 +158,20 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         puts $report [$inst getName]
     }
 
-    # Replace the scan_out tie by the last flop
+    # Replace the scan_out tie by the last flop, gated by test_mode
+    # The last flop of a chain is a data register without reset, so the gate
+    # keeps scan_out low and known in normal operation.
     lassign [pad_net $block u_pad_scan_out_$chain c2p] out_iterm tie_net
     $out_iterm disconnect
-    $out_iterm connect $previous
+    set gate [odb::dbInst_create $block $scan_out_gate_master scan_out_gate_$chain]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode_net
+    set gated_net [odb::dbNet_create $block scan_out_core_$chain]
+    [$gate findITerm X] connect $gated_net
+    $out_iterm connect $gated_net
+    set last_box [[lindex $path end 0] getBBox]
+    $gate setLocation [$last_box xMin] [$last_box yMin]
+    $gate setPlacementStatus PLACED
     if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1} {
         foreach iterm [$tie_net getITerms] {
             set driver [$iterm getInst]

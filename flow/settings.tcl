@@ -3,6 +3,9 @@
 # Design and run
 set design_top sheetra_chip
 set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+    set flow_dir $::env(FLOW_DIR)
+}
 set thread_count 8
 
 # Kit views

@@ -37,3 +37,99 @@ proc check_constraints {label} {
     }
     puts "Constraints: $label passes check_setup"
 }
+
+# Read the slow and fast views into two corners
+proc load_corners {} {
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib $::libs($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Extract each corner into PREFIX_CORNER.spef and read it back
+# The kit's extraction rules are nominal. Capacitance is scaled by 1.12 at the
+# slow corner and by 0.88 at the fast one, the spread that sign-off uses.
+proc extract_corners {prefix} {
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    write_spef ${prefix}_nominal.spef
+    set file [open ${prefix}_nominal.spef]
+    set spef [read $file]
+    close $file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set file [open ${prefix}_$corner.spef w]
+        puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $spef]
+        close $file
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}
+
+# Slack figures: setup at the slow corner, hold at both
+proc slack_figures {} {
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    return [list \
+        setup_wns_ns [sta::time_sta_ui [sta::worst_slack_scene $slow max]] \
+        setup_tns_ns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]] \
+        hold_wns_ns [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
+        hold_tns_ns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] \
+        hold_wns_slow_ns [sta::time_sta_ui [sta::worst_slack_scene $slow min]]]
+}
+
+# Cell count and area without fill
+proc cell_figures {} {
+    set block [ord::get_db_block]
+    set cells 0
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isCore] && ![$master isFiller]} {
+            incr cells
+            set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    set micron [$block getDbUnitsPerMicron]
+    return [list cells $cells cell_area_um2 [expr {round($cell_area / $micron / $micron)}]]
+}
+
+# Write figures as key and value lines
+proc write_figures {file_name figures} {
+    set summary [open $file_name w]
+    foreach {key value} $figures {
+        puts $summary "$key [expr {[string is integer $value] ? $value : [format %.3f $value]}]"
+    }
+    close $summary
+}
+
+# Test-mode timing
+# Scan shift and capture put every register on clk, with rst_n held high by
+# the tester and the functional inputs timed from clk. These procs give the
+# functional session that view for a repair pass and take it back after, by
+# reading the functional constraints again. The tester strobes scan_out and
+# spi_miso only in shift, so their setup is left to the shift period.
+set test_input_names {fe_i[*] fe_q[*] spi_mosi spi_cs_n}
+
+proc enter_test_view {scan_enable} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports rst_n]
+    if {$scan_enable eq "free"} {
+        unset_case_analysis [get_ports scan_en]
+    } else {
+        set_case_analysis $scan_enable [get_ports scan_en]
+    }
+    unset_input_delay -clock fe_clk [get_ports {fe_i[*] fe_q[*]}]
+    unset_input_delay -clock spi_sck -clock_fall [get_ports {spi_mosi spi_cs_n}]
+    set inputs [get_ports $::test_input_names]
+    set budget [expr {0.1 * [get_property [get_clocks clk] period]}]
+    set_input_delay -clock clk -max $budget -add_delay $inputs
+    set_input_delay -clock clk -min 0.0 -add_delay $inputs
+    set_false_path -setup -to [get_ports {scan_out[*] spi_miso}]
+}
+
+proc leave_test_view {} {
+    unset_path_exceptions -setup -to [get_ports {scan_out[*] spi_miso}]
+    unset_input_delay -clock clk [get_ports $::test_input_names]
+    unset_case_analysis [get_ports rst_n]
+    read_constraints constraints/sheetra_func.sdc
+}

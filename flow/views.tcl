@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/timing.tcl
-set_thread_count 4
+set_thread_count $thread_count
 set handoff_dir build/handoff
 file mkdir $handoff_dir
 
@@ -24,8 +24,6 @@ set ::clock_tree_built 1
 read_constraints constraints/sheetra_$mode.sdc
 
 # Write constraints
-# The written SDC carries the reference pins that the port budgets resolved
-# on this layout, so it reads without the sign-off Tcl procedures.
 if {$corner eq "typ"} {
     write_sdc -no_timestamp $handoff_dir/sheetra_$mode.sdc
     puts "Views: wrote sheetra_$mode.sdc"
