@@ -334,6 +334,15 @@ module sheetra_tb;
         entry = {words[1], words[0]};
     endtask
 
+    task automatic expect_copy_kept(input logic [63:0] copy);
+        logic [31:0] words[$];
+        reg_read_list(REG_RESULT_LO, 2, words);
+        checks++;
+        if ({words[1], words[0]} != copy)
+            fail($sformatf("result copy 0x%08h%08h after a refused RESULT_ADDR write, 0x%016h before", words[1],
+                           words[0], copy));
+    endtask
+
     function automatic int entry_address(input int prn, input int bin);
         return (prn - 1) * 16 + bin;
     endfunction
@@ -1142,11 +1151,7 @@ module sheetra_tb;
         wait_irq(2000000, "for MBIST");
         wait_busy_low(64, "for MBIST");
         expect_status("after MBIST", ST_MBIST_DONE | ST_ERR_START | ST_ERR_RESULT_READ | ST_ERR_LIST_WRITE);
-        reg_read_list(REG_RESULT_LO, 2, words);
-        checks++;
-        if ({words[1], words[0]} != copy)
-            fail($sformatf("result copy 0x%08h%08h after a refused RESULT_ADDR write, 0x%016h before", words[1],
-                           words[0], copy));
+        expect_copy_kept(copy);
         expect_reg(REG_JOB + 8'h03, 32'h0);
         clear_flags();
 
@@ -1312,6 +1317,95 @@ module sheetra_tb;
         run_list(4000, ST_DONE | 32'h0001_0000, "after the SEARCH");
     endtask
 
+    // Memory faults
+    // Stuck cells are written again into the kit models' arrays after every falling clk edge, so
+    // they hold whatever order the test takes. Sign-off forbids a bench that reaches inside the
+    // design, so only builds that define MEMORY_FAULTS (tb/bench.mk) hold this block.
+    bit store_stuck = 1'b0;
+    bit results_stuck = 1'b0;
+
+`ifdef MEMORY_FAULTS
+    always @(negedge clk) begin
+        if (store_stuck)
+            dut.u_core.u_datapath.u_store.g_bank[5].u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[300][17] = 1'b1;
+        if (results_stuck)
+            dut.u_core.u_datapath.u_peak.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[77][40] = 1'b0;
+    end
+`endif
+
+    task automatic run_mbist(input string what, input logic [31:0] want, input bit copy_during);
+        logic [31:0] during;
+        reg_write(REG_CONTROL, CMD_MBIST);
+        check(busy === 1'b1, $sformatf("busy low right after MBIST_START %s", what));
+
+        // Ask for a results copy, which MBIST must refuse
+        during = ST_BUSY | ST_MBIST_RUNNING;
+        if (copy_during) begin
+            reg_write(REG_RESULT_ADDR, 32'(entry_address(1, 0)));
+            during |= ST_ERR_RESULT_READ;
+        end
+
+        // Leave MBIST_FAIL out here, since the test may not have reached the fault yet
+        expect_status($sformatf("while MBIST runs %s", what), during, ST_STATE & ~ST_MBIST_FAIL);
+        wait_irq(2000000, $sformatf("for MBIST %s", what));
+        wait_busy_low(64, $sformatf("for MBIST %s", what));
+        check(irq === 1'b1, $sformatf("irq low after MBIST %s", what));
+        expect_status($sformatf("after MBIST %s", what), want);
+    endtask
+
+    task automatic test_mbist_fault();
+        logic [31:0] words[$];
+        logic [63:0] copy;
+
+`ifndef MEMORY_FAULTS
+        fatal("this build has no memory faults, build the bench with MEMORY_FAULTS defined");
+        return;
+`endif
+        read_id();
+
+        // Copy an entry to compare after the refused copy
+        reg_write(REG_RESULT_ADDR, 32'(entry_address(5, 13)));
+        reg_read_list(REG_RESULT_LO, 2, words);
+        copy = {words[1], words[0]};
+
+        // Hold a store bit at one, which the first read of zeros finds
+        note("MBIST with bit 17 of bank 5 word 300 stuck at 1");
+        store_stuck = 1'b1;
+        run_mbist("with a stuck store bit", ST_MBIST_DONE | ST_MBIST_FAIL | ST_ERR_RESULT_READ, 1'b1);
+        store_stuck = 1'b0;
+        expect_copy_kept(copy);
+
+        // Clear MBIST_DONE alone, so that irq falls with MBIST_FAIL still set
+        reg_write(REG_STATUS, ST_MBIST_DONE);
+        check(irq === 1'b0, "irq high with MBIST_DONE cleared and MBIST_FAIL set");
+        expect_status("after clearing MBIST_DONE", ST_MBIST_FAIL | ST_ERR_RESULT_READ);
+        clear_flags();
+        expect_status("after clearing all flags", 32'h0);
+
+        // Copy an entry once the test has ended
+        note("RESULT_ADDR write after the failed MBIST");
+        reg_write(REG_RESULT_ADDR, 32'(entry_address(5, 13)));
+        expect_status("after a RESULT_ADDR write that follows MBIST", 32'h0);
+
+        // Hold a results bit at zero, which only a read of ones finds
+        note("MBIST with bit 40 of results word 77 stuck at 0");
+        results_stuck = 1'b1;
+        run_mbist("with a stuck results bit", ST_MBIST_DONE | ST_MBIST_FAIL, 1'b0);
+        results_stuck = 1'b0;
+        clear_flags();
+
+        // Repeat the test without a fault
+        note("MBIST without a fault");
+        run_mbist("without a fault", ST_MBIST_DONE, 1'b0);
+        clear_flags();
+        check(irq === 1'b0, "irq high after MBIST_DONE was cleared");
+
+        // Run a pass after the failed tests
+        note("SEARCH after MBIST");
+        load_jobs({job_search(1, 0, 1, 0, 32'h1)});
+        run_list(4000, ST_DONE | 32'h0001_0000, "after the SEARCH");
+    endtask
+
     // Full SEARCH entry
     task automatic test_jobfull();
         int          passes;
@@ -1414,6 +1508,7 @@ module sheetra_tb;
             "refusals":  test_refusals();
             "results":   test_results();
             "mbist":     test_mbist();
+            "mbist_fault": test_mbist_fault();
             "jobfull":   test_jobfull();
             default:     fatal({"unknown test ", test_name});
         endcase
