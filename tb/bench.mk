@@ -3,7 +3,7 @@
 BENCH_DIR ?= build/bench
 PERIOD_NS ?= 8.333
 THREADS   ?= 3
-RUNS      := workload jobs cancel edges spi resets watchdog refusals results mbist jobfull
+RUNS      := workload jobs cancel edges spi resets watchdog refusals results mbist jobfull mbist_fault
 
 KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -21,9 +21,11 @@ BIN   := $(BENCH_DIR)/obj/Vsheetra_tb
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j $(THREADS) --top-module sheetra_tb \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
-                   -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+                   -DFUNCTIONAL -DUNIT_DELAY= -DMEMORY_FAULTS --x-initial unique --x-assign unique \
                    -CFLAGS -O1 --Mdir $(BENCH_DIR)/obj
 
+# Only this build defines MEMORY_FAULTS and runs mbist_fault, because the run writes into the
+# kit's SRAM models and the sign-off bench must not reach inside the design
 .PHONY: bench build $(addprefix run-,$(RUNS))
 
 bench: $(addprefix run-,$(RUNS))
