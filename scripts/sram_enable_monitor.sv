@@ -5,62 +5,84 @@ module sram_enable_monitor #(
 ) (
     input wire A_MEN,
     input wire A_WEN,
-    input wire B_MEN
+    input wire A_BIST_EN,
+    input wire A_BIST_MEN,
+    input wire A_BIST_WEN,
+    input wire B_MEN,
+    input wire B_BIST_EN,
+    input wire B_BIST_MEN
 );
 
-    int  cycle = 0;
-    bit  a_open = 1'b0;
-    bit  b_open = 1'b0;
-    int  a_start;
-    int  b_start;
-    int  a_busy;
-    int  b_busy;
-    int  a_writes;
-    int  runs = 0;
+    // Judge the enable and write that the kit's model selects on each port,
+    // because a BIST_MEN behind a high BIST_EN opens the memory as MEN does
+    wire [1:0] enable = {B_BIST_EN ? B_BIST_MEN : B_MEN, A_BIST_EN ? A_BIST_MEN : A_MEN};
+    wire [1:0] bist = {B_BIST_EN, A_BIST_EN};
+    wire       a_write = A_BIST_EN ? A_BIST_WEN : A_WEN;
 
-    initial $display("sram_monitor %s %m", STORE ? "store" : "results");
+    int cycle = 0;
+    int runs = 0;
+    bit [1:0] run_open = 2'b00;
+    int run_start [2];
+    int run_busy [2];
+    int run_writes [2];
+    bit [1:0] bist_open = 2'b00;
+    int bist_start [2];
+    string monitor_path;
+
+    // Name the instance once, since %m inside the port loops names the loop block
+    initial begin
+        monitor_path = $sformatf("%m");
+        $display("sram_monitor %s %s", STORE ? "store" : "results", monitor_path);
+    end
 
     // Sample in mid-cycle, where each enable holds the value of the next SRAM edge
     always @(negedge sheetra_tb.dut.clk) begin
-        if (A_MEN && !a_open) begin
-            a_open = 1'b1;
-            a_start = cycle;
-            a_busy = 0;
-            a_writes = 0;
-        end
-        if (!A_MEN && a_open) begin
-            a_open = 1'b0;
-            runs++;
-            $display("sram_run A %0d %0d %0d %0d %m", a_start, cycle - a_start, a_busy, a_writes);
-        end
-        if (a_open) begin
-            a_busy += int'(sheetra_tb.dut.busy);
-            a_writes += int'(A_WEN);
-        end
+        for (int port = 0; port < 2; port++) begin
+            // Track enable runs
+            if (enable[port] && !run_open[port]) begin
+                run_open[port] = 1'b1;
+                run_start[port] = cycle;
+                run_busy[port] = 0;
+                run_writes[port] = 0;
+            end
+            if (!enable[port] && run_open[port]) begin
+                run_open[port] = 1'b0;
+                runs++;
+                $display("sram_run %s %0d %0d %0d %0d %s", port ? "B" : "A", run_start[port],
+                         cycle - run_start[port], run_busy[port], run_writes[port], monitor_path);
+            end
+            if (run_open[port]) begin
+                run_busy[port] += int'(sheetra_tb.dut.busy);
+                if (port == 0)
+                    run_writes[port] += int'(a_write);
+            end
 
-        if (B_MEN && !b_open) begin
-            b_open = 1'b1;
-            b_start = cycle;
-            b_busy = 0;
+            // Track BIST_EN runs
+            if (bist[port] && !bist_open[port]) begin
+                bist_open[port] = 1'b1;
+                bist_start[port] = cycle;
+            end
+            if (!bist[port] && bist_open[port]) begin
+                bist_open[port] = 1'b0;
+                $display("sram_bist %s %0d %0d %s", port ? "B" : "A", bist_start[port], cycle - bist_start[port],
+                         monitor_path);
+            end
         end
-        if (!B_MEN && b_open) begin
-            b_open = 1'b0;
-            runs++;
-            $display("sram_run B %0d %0d %0d 0 %m", b_start, cycle - b_start, b_busy);
-        end
-        if (b_open)
-            b_busy += int'(sheetra_tb.dut.busy);
 
         cycle++;
     end
 
     // Report runs still open when the bench ends
     final begin
-        if (a_open)
-            $display("sram_open A %0d %0d %m", a_start, cycle - a_start);
-        if (b_open)
-            $display("sram_open B %0d %0d %m", b_start, cycle - b_start);
-        $display("sram_monitor_end %0d %0d %m", runs, cycle);
+        for (int port = 0; port < 2; port++) begin
+            if (run_open[port])
+                $display("sram_open %s %0d %0d %s", port ? "B" : "A", run_start[port], cycle - run_start[port],
+                         monitor_path);
+            if (bist_open[port])
+                $display("sram_bist_open %s %0d %0d %s", port ? "B" : "A", bist_start[port],
+                         cycle - bist_start[port], monitor_path);
+        end
+        $display("sram_monitor_end %0d %0d %s", runs, cycle, monitor_path);
     end
 
 endmodule
@@ -70,7 +92,12 @@ bind RM_IHPSG13_2P_512x32_c2_bm_bist sram_enable_monitor #(
 ) u_enable_monitor (
     .A_MEN(A_MEN),
     .A_WEN(A_WEN),
-    .B_MEN(B_MEN)
+    .A_BIST_EN(A_BIST_EN),
+    .A_BIST_MEN(A_BIST_MEN),
+    .A_BIST_WEN(A_BIST_WEN),
+    .B_MEN(B_MEN),
+    .B_BIST_EN(B_BIST_EN),
+    .B_BIST_MEN(B_BIST_MEN)
 );
 
 bind RM_IHPSG13_1P_512x64_c2_bm_bist sram_enable_monitor #(
@@ -78,5 +105,10 @@ bind RM_IHPSG13_1P_512x64_c2_bm_bist sram_enable_monitor #(
 ) u_enable_monitor (
     .A_MEN(A_MEN),
     .A_WEN(A_WEN),
-    .B_MEN(1'b0)
+    .A_BIST_EN(A_BIST_EN),
+    .A_BIST_MEN(A_BIST_MEN),
+    .A_BIST_WEN(A_BIST_WEN),
+    .B_MEN(1'b0),
+    .B_BIST_EN(1'b0),
+    .B_BIST_MEN(1'b0)
 );

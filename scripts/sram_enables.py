@@ -35,6 +35,8 @@ except OSError as problem:
 kinds = {}
 ended = set()
 runs = collections.defaultdict(list)
+bist_runs = []
+reporters = set()
 bench_passed = False
 for line in lines:
     fields = line.split()
@@ -42,11 +44,17 @@ for line in lines:
         continue
     if fields[0] == "sram_monitor" and len(fields) == 3:
         kinds[fields[2]] = fields[1]
-    elif fields[0] == "sram_run" and len(fields) == 7:
+        continue
+    if fields[0].startswith("sram_"):
+        reporters.add(fields[-1])
+    if fields[0] == "sram_run" and len(fields) == 7:
         port, start, length, busy, writes, name = fields[1:]
         runs[name, port].append((int(start), int(length), int(busy), int(writes)))
     elif fields[0] == "sram_open" and len(fields) == 5:
-        error(f"{fields[4]} {fields[1]}_MEN still high at the end, since cycle {fields[2]}")
+        error(f"{fields[4]} {fields[1]} enable still high at the end, since cycle {fields[2]}")
+    elif fields[0] in ("sram_bist", "sram_bist_open") and len(fields) == 5:
+        name, port, start, length = fields[4], fields[1], int(fields[2]), int(fields[3])
+        bist_runs.append((name, port, start, length, fields[0] == "sram_bist_open"))
     elif fields[0] == "sram_monitor_end" and len(fields) == 4:
         ended.add(fields[3])
     elif fields[0].startswith("sram_"):
@@ -60,20 +68,28 @@ stores = sorted(name for name, kind in kinds.items() if kind == "store")
 results = sorted(name for name, kind in kinds.items() if kind == "results")
 if len(stores) != STORE_BANKS or len(results) != 1:
     fail(f"expected {STORE_BANKS} store banks and one results SRAM, found {len(stores)} and {len(results)}")
+if reporters - set(kinds):
+    fail(f"monitor lines from an instance that never announced itself: {sorted(reporters - set(kinds))[0]}")
 if set(kinds) - ended:
     fail(f"the simulation did not finish ({len(set(kinds) - ended)} monitors gave no end line)")
 if not bench_passed:
     fail("the workload did not end with BENCH PASS")
 print(f"sram_enables: {len(stores)} store banks and one results SRAM monitored")
 
+# BIST_EN hands the port to MBIST, which the workload never runs
+for name, port, start, length, still_open in bist_runs:
+    still = " and still at the end" if still_open else ""
+    print(f"sram_enables: {name} {port}_BIST_EN high for {length} cycles from cycle {start}{still}")
+print(f"sram_enables: {len(bist_runs)} BIST_EN runs")
+
 # Read enables: every run is one group's 512 cycles, within busy
 starts = collections.defaultdict(set)
 for bank in stores:
     for start, length, busy, _ in runs[bank, "A"]:
         if length != GROUP_CYCLES:
-            error(f"{bank} A_MEN high for {length} cycles from cycle {start}, not {GROUP_CYCLES}")
+            error(f"{bank} A enable high for {length} cycles from cycle {start}, not {GROUP_CYCLES}")
         if busy != length:
-            error(f"{bank} A_MEN high for {length - busy} cycles without busy from cycle {start}")
+            error(f"{bank} A enable high for {length - busy} cycles without busy from cycle {start}")
         starts[start].add(bank)
 
 # Pair the groups into sweeps: group A, then group B in the next cycle
@@ -123,11 +139,11 @@ for bank in stores:
         in_sweep = any(low <= start < high for low, high in sweep_windows)
         if length == GROUP_CYCLES and in_sweep:
             if start - WRITE_BACK_DELAY not in read_starts[bank]:
-                error(f"{bank} B_MEN run from cycle {start} is not {WRITE_BACK_DELAY} cycles behind its read")
+                error(f"{bank} B enable run from cycle {start} is not {WRITE_BACK_DELAY} cycles behind its read")
         elif length == 1 and not in_sweep and busy == 1:
             capture_words += 1
         else:
-            error(f"{bank} B_MEN high for {length} cycles from cycle {start}, "
+            error(f"{bank} B enable high for {length} cycles from cycle {start}, "
                   f"{'inside' if in_sweep else 'outside'} a sweep, {busy} of them with busy")
 
 # Results SRAM: any access within busy, a single host copy outside it
@@ -139,7 +155,7 @@ for bank in results:
         if length == 1 and writes == 0:
             host_copies += 1
         else:
-            error(f"{bank} A_MEN high for {length} cycles from cycle {start} with {length - busy} "
+            error(f"{bank} A enable high for {length} cycles from cycle {start} with {length - busy} "
                   f"outside busy and {writes} writes")
 
 print(f"sram_enables: {cancel_sweeps} CANCEL write-backs, {capture_words} capture words, {host_copies} host copies")
@@ -150,6 +166,12 @@ if not cancel_sweeps:
 if not capture_words:
     error("the workload wrote no capture word")
 print(f"FIGURE sram_enable_errors {len(errors)}")
+print(f"FIGURE sram_bist_en_runs {len(bist_runs)}")
+problems = []
 if errors:
-    fail(f"{len(errors)} enable windows out of place")
+    problems.append(f"{len(errors)} enable windows out of place")
+if bist_runs:
+    problems.append(f"{len(bist_runs)} BIST_EN runs in a workload without MBIST")
+if problems:
+    fail(" and ".join(problems))
 print("sram_enables: PASS every SRAM enable lies in its pass, capture word or host copy")
