@@ -43,25 +43,27 @@ define checks_run
 endef
 
 # Run a check on its bad input, which must give the check's own FAIL line
-# $(1) check, $(2) make arguments, $(3) pattern of the FAIL line
+# $(1) check, $(2) make arguments, $(3) pattern of the FAIL line, $(4) case name if not bad_$(1)
 define checks_expect_fail
 	@mkdir -p $(CHECKS_DIR)
-	@echo "== bad_$(1)"
-	@if $(MAKE) --no-print-directory -f scripts/checks.mk $(1) $(2) > $(CHECKS_DIR)/bad_$(1).log 2>&1; then \
-	    cat $(CHECKS_DIR)/bad_$(1).log; echo "bad_$(1): FAIL the check passed its bad input"; exit 1; fi
-	@cat $(CHECKS_DIR)/bad_$(1).log
-	@if grep -q '$(3)' $(CHECKS_DIR)/bad_$(1).log; then echo "bad_$(1): PASS the check failed on its bad input"; \
-	    else echo "bad_$(1): FAIL the check stopped without its own verdict"; exit 1; fi
+	@echo "== $(or $(4),bad_$(1))"
+	@if $(MAKE) --no-print-directory -f scripts/checks.mk $(1) $(2) > $(CHECKS_DIR)/$(or $(4),bad_$(1)).log 2>&1; then \
+	    cat $(CHECKS_DIR)/$(or $(4),bad_$(1)).log; echo "$(or $(4),bad_$(1)): FAIL the check passed its bad input"; exit 1; fi
+	@cat $(CHECKS_DIR)/$(or $(4),bad_$(1)).log
+	@if grep -q '$(3)' $(CHECKS_DIR)/$(or $(4),bad_$(1)).log; then \
+	    echo "$(or $(4),bad_$(1)): PASS the check failed on its bad input"; \
+	    else echo "$(or $(4),bad_$(1)): FAIL the check stopped without its own verdict"; exit 1; fi
 endef
 
 .PHONY: own-checks own-checks-bad scan_shift reset_xstate reset_xstate_rtl reset_xstate_netlist \
     sram_enables power_ratios gated_flops ir_drop tm2_spacing \
-    bad_scan_shift bad_reset_xstate bad_sram_enables bad_power_ratios bad_gated_flops bad_ir_drop bad_tm2_spacing
+    bad_scan_shift bad_reset_xstate bad_sram_enables bad_sram_enables_bist bad_power_ratios bad_gated_flops \
+    bad_ir_drop bad_tm2_spacing
 
 own-checks: scan_shift reset_xstate sram_enables power_ratios gated_flops ir_drop tm2_spacing
 
-own-checks-bad: bad_scan_shift bad_reset_xstate bad_sram_enables bad_power_ratios bad_gated_flops bad_ir_drop \
-    bad_tm2_spacing
+own-checks-bad: bad_scan_shift bad_reset_xstate bad_sram_enables bad_sram_enables_bist bad_power_ratios \
+    bad_gated_flops bad_ir_drop bad_tm2_spacing
 
 # Netlist simulation views
 $(CHECKS_DIR)/sim/sg13g2_cells.v:
@@ -151,6 +153,13 @@ bad_sram_enables:
 	python3 scripts/make_bad_inputs.py sram_enables tests/cases/bad_sram_enables
 	$(call checks_expect_fail,sram_enables,WORKLOAD_NETLIST=tests/cases/bad_sram_enables/sheetra_chip.sv \
 	    BENCH_FILES=tests/cases/bad_sram_enables/sheetra_tb.sv WORKLOAD_DIR=$(CHECKS_DIR)/bad_sram_enables/run,^sram_enables: FAIL)
+
+# A port enabled through BIST_EN and BIST_MEN alone must fail on both counts
+bad_sram_enables_bist:
+	python3 scripts/make_bad_inputs.py sram_enables tests/cases/bad_sram_enables
+	$(call checks_expect_fail,sram_enables,WORKLOAD_NETLIST=tests/cases/bad_sram_enables/sheetra_chip_bist.sv \
+	    BENCH_FILES=tests/cases/bad_sram_enables/sheetra_tb.sv \
+	    WORKLOAD_DIR=$(CHECKS_DIR)/bad_sram_enables_bist/run,^sram_enables: FAIL.*BIST_EN,bad_sram_enables_bist)
 
 # Idle and capture-only power against the cancellation pass
 POWER_ODB ?= $(FINAL_ODB)

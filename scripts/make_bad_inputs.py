@@ -121,6 +121,8 @@ def reset_xstate(directory):
 SRAM_STUB = """    logic [15:0] cycle;
     logic [7:0]  a_men;
     logic [7:0]  b_men;
+    logic [7:0]  b_bist_en;
+    logic [7:0]  b_bist_men;
     logic        results_men;
     logic        results_wen;
 
@@ -135,17 +137,18 @@ SRAM_STUB = """    logic [15:0] cycle;
     always_comb begin
         a_men = 8'h00;
         b_men = 8'h00;
+        b_bist_en = 8'h00;
+        b_bist_men = 8'h00;
         for (int word = 0; word < 16; word++)
             if (cycle == 16'(120 + 16 * word))
                 b_men[(word % 4) + 4 * (word / 8)] = 1'b1;
         for (int sweep = 0; sweep < 2; sweep++) begin
             if (cycle >= 16'(400 + 1024 * sweep) && cycle < 16'(912 + 1024 * sweep))
                 a_men[3:0] = 4'hF;
-            if (cycle >= 16'(912 + 1024 * sweep) && cycle < 16'(LAST_READ + 1024 * sweep))
+            if (cycle >= 16'(912 + 1024 * sweep) && cycle < 16'(1424 + 1024 * sweep))
                 a_men[7:4] = 4'hF;
         end
-        if (cycle == 16'(LAST_READ + 1024))
-            a_men[6] = 1'b1;
+FAULT
         if (cycle >= 16'd1429 && cycle < 16'd1941)
             b_men[3:0] = 4'hF;
         if (cycle >= 16'd1941 && cycle < 16'd2453)
@@ -163,7 +166,8 @@ SRAM_STUB = """    logic [15:0] cycle;
             .A_BIST_ADDR(9'd0), .A_BIST_DIN(32'd0), .A_BIST_BM(32'd0),
             .B_CLK(clk), .B_MEN(b_men[bank]), .B_WEN(1'b1), .B_REN(1'b0), .B_ADDR(cycle[8:0] - 9'd5),
             .B_DIN({16'd0, cycle}), .B_DLY(1'b1), .B_DOUT(), .B_BM(32'hFFFFFFFF),
-            .B_BIST_CLK(clk), .B_BIST_EN(1'b0), .B_BIST_MEN(1'b0), .B_BIST_WEN(1'b0), .B_BIST_REN(1'b0),
+            .B_BIST_CLK(clk), .B_BIST_EN(b_bist_en[bank]), .B_BIST_MEN(b_bist_men[bank]),
+            .B_BIST_WEN(1'b0), .B_BIST_REN(1'b0),
             .B_BIST_ADDR(9'd0), .B_BIST_DIN(32'd0), .B_BIST_BM(32'd0)
         );
     end
@@ -213,12 +217,29 @@ endmodule
 """
 
 
+# Hold A_MEN of bank 6 one cycle past its group in the second sweep
+LATE_READ = """        if (cycle == 16'd2448)
+            a_men[6] = 1'b1;
+"""
+
+# Raise BIST_EN of bank 2 port B for five idle cycles, with BIST_MEN high in the
+# middle three, while every functional enable keeps to its window
+STRAY_BIST = """        if (cycle >= 16'd3040 && cycle < 16'd3045)
+            b_bist_en[2] = 1'b1;
+        if (cycle >= 16'd3041 && cycle < 16'd3044)
+            b_bist_men[2] = 1'b1;
+"""
+
+
 def sram_enables(directory):
-    body = SRAM_STUB.replace("LAST_READ", "1424")
     write(directory, "sheetra_chip.sv",
-          comment("sram_enables", "bank 6 keeps A_MEN one cycle past its group in the second sweep") + CHIP_PORTS + body)
+          comment("sram_enables", "bank 6 keeps A_MEN one cycle past its group in the second sweep")
+          + CHIP_PORTS + SRAM_STUB.replace("FAULT\n", LATE_READ))
+    write(directory, "sheetra_chip_bist.sv",
+          comment("sram_enables", "bank 2 port B enabled for three idle cycles through BIST_EN and BIST_MEN alone")
+          + CHIP_PORTS + SRAM_STUB.replace("FAULT\n", STRAY_BIST))
     write(directory, "sheetra_tb.sv",
-          comment("sram_enables", "clock, reset and run length for sheetra_chip.sv") + SRAM_BENCH)
+          comment("sram_enables", "clock, reset and run length for both chip files") + SRAM_BENCH)
 
 
 def gated_flops(directory):

@@ -20,6 +20,8 @@ module sheetra_chip (
     logic [15:0] cycle;
     logic [7:0]  a_men;
     logic [7:0]  b_men;
+    logic [7:0]  b_bist_en;
+    logic [7:0]  b_bist_men;
     logic        results_men;
     logic        results_wen;
 
@@ -34,6 +36,8 @@ module sheetra_chip (
     always_comb begin
         a_men = 8'h00;
         b_men = 8'h00;
+        b_bist_en = 8'h00;
+        b_bist_men = 8'h00;
         for (int word = 0; word < 16; word++)
             if (cycle == 16'(120 + 16 * word))
                 b_men[(word % 4) + 4 * (word / 8)] = 1'b1;
@@ -43,7 +47,7 @@ module sheetra_chip (
             if (cycle >= 16'(912 + 1024 * sweep) && cycle < 16'(1424 + 1024 * sweep))
                 a_men[7:4] = 4'hF;
         end
-        if (cycle == 16'(1424 + 1024))
+        if (cycle == 16'd2448)
             a_men[6] = 1'b1;
         if (cycle >= 16'd1429 && cycle < 16'd1941)
             b_men[3:0] = 4'hF;
@@ -62,7 +66,8 @@ module sheetra_chip (
             .A_BIST_ADDR(9'd0), .A_BIST_DIN(32'd0), .A_BIST_BM(32'd0),
             .B_CLK(clk), .B_MEN(b_men[bank]), .B_WEN(1'b1), .B_REN(1'b0), .B_ADDR(cycle[8:0] - 9'd5),
             .B_DIN({16'd0, cycle}), .B_DLY(1'b1), .B_DOUT(), .B_BM(32'hFFFFFFFF),
-            .B_BIST_CLK(clk), .B_BIST_EN(1'b0), .B_BIST_MEN(1'b0), .B_BIST_WEN(1'b0), .B_BIST_REN(1'b0),
+            .B_BIST_CLK(clk), .B_BIST_EN(b_bist_en[bank]), .B_BIST_MEN(b_bist_men[bank]),
+            .B_BIST_WEN(1'b0), .B_BIST_REN(1'b0),
             .B_BIST_ADDR(9'd0), .B_BIST_DIN(32'd0), .B_BIST_BM(32'd0)
         );
     end
