@@ -54,6 +54,7 @@
   "bench": {
     "top": "sheetra_tb",
     "files": [
+      "tb/memory_faults_pkg.sv",
       "tb/sheetra_tb.sv"
     ],
     "inc": [],

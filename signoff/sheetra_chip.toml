@@ -133,3 +133,12 @@ from = ["u_core.u_clock_reset.u_hs_reset_sync.stage2"]
 to = ["u_core.u_capture.fe_toggle", "u_core.u_capture.fe_word"]
 modes = ["func"]
 reason = "the handshake reset clears the fe_clk side toggle and held word only while the fe_clk domain is itself held in reset, so those flops keep their value at its release"
+
+# SRAM models with a stuck-bit hook for the MBIST fault run
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv", "tb/models/sram_model_array.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv", "tb/models/sram_model_array.sv"]

@@ -8,36 +8,32 @@ RUNS      := workload jobs cancel edges spi resets watchdog refusals results mbi
 KIT        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-              $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
-              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-TB_MODELS  := $(wildcard tb/models/*.v)
+              $(KIT)/sg13g2_io/verilog/sg13g2_io.v
+TB_MODELS  := $(wildcard tb/models/*.v tb/models/*.sv)
 
 RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+PACKAGES := $(filter %_pkg.sv,$(BENCH))
 BIN   := $(BENCH_DIR)/obj/Vsheetra_tb
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j $(THREADS) --top-module sheetra_tb \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
-                   -DFUNCTIONAL -DUNIT_DELAY= -DMEMORY_FAULTS --x-initial unique --x-assign unique \
+                   -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
                    -CFLAGS -O1 --Mdir $(BENCH_DIR)/obj
 
-# Only this build defines MEMORY_FAULTS and runs mbist_fault, because the run writes into the
-# kit's SRAM models and the sign-off bench must not reach inside the design
 .PHONY: bench build $(addprefix run-,$(RUNS))
 
 bench: $(addprefix run-,$(RUNS))
 
 build: $(BIN)
 
-# Verilator keeps the first of two modules with one name, so the own pad models go ahead of the kit's
+# Verilator keeps the first of two modules with one name, so the own pad models go ahead of the kit's.
+# The SRAM models read the fault package, which therefore comes first.
 $(BIN): $(RTL) $(BENCH) $(TB_MODELS) tb/bench.mk
 	@test -d "$(KIT)" || { echo "bench: PDK_ROOT does not hold ihp-sg13g2"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building $(BIN)"
-	verilator $(VERILATOR_FLAGS) $(TB_MODELS) $(KIT_MODELS) $(RTL) $(BENCH) > $(BENCH_DIR)/build.log 2>&1 \
+	verilator $(VERILATOR_FLAGS) $(PACKAGES) $(TB_MODELS) $(KIT_MODELS) $(RTL) $(filter-out $(PACKAGES),$(BENCH)) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
 # Pass a run only when its last line is BENCH PASS and it printed no BENCH FAIL

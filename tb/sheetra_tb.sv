@@ -1318,19 +1318,15 @@ module sheetra_tb;
     endtask
 
     // Memory faults
-    // Stuck cells are written again into the kit models' arrays after every falling clk edge, so
-    // they hold whatever order the test takes. Sign-off forbids a bench that reaches inside the
-    // design, so only builds that define MEMORY_FAULTS (tb/bench.mk) hold this block.
-    bit store_stuck = 1'b0;
-    bit results_stuck = 1'b0;
-
+    // The SRAM models in tb/models take their stuck bit from the memory_faults package, so the
+    // testbench places a fault without a path into the design. The package file defines
+    // MEMORY_FAULTS, so builds without it (the netlist workload in scripts/checks.mk) still
+    // compile, and this run then fails.
 `ifdef MEMORY_FAULTS
-    always @(negedge clk) begin
-        if (store_stuck)
-            dut.u_core.u_datapath.u_store.g_bank[5].u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[300][17] = 1'b1;
-        if (results_stuck)
-            dut.u_core.u_datapath.u_peak.u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[77][40] = 1'b0;
-    end
+    function automatic memory_faults::stuck_bit_t stuck_bit(input int instance_index, input int word,
+                                                            input int bit_index, input bit value);
+        return '{active: 1'b1, instance_index: instance_index, word: 9'(word), bit_index: bit_index, value: value};
+    endfunction
 `endif
 
     task automatic run_mbist(input string what, input logic [31:0] want, input bit copy_during);
@@ -1354,13 +1350,12 @@ module sheetra_tb;
     endtask
 
     task automatic test_mbist_fault();
+`ifndef MEMORY_FAULTS
+        fatal("this build has no memory faults, compile tb/memory_faults_pkg.sv ahead of the testbench");
+`else
         logic [31:0] words[$];
         logic [63:0] copy;
 
-`ifndef MEMORY_FAULTS
-        fatal("this build has no memory faults, build the bench with MEMORY_FAULTS defined");
-        return;
-`endif
         read_id();
 
         // Copy an entry to compare after the refused copy
@@ -1370,9 +1365,9 @@ module sheetra_tb;
 
         // Hold a store bit at one, which the first read of zeros finds
         note("MBIST with bit 17 of bank 5 word 300 stuck at 1");
-        store_stuck = 1'b1;
+        memory_faults::two_port = stuck_bit(5, 300, 17, 1'b1);
         run_mbist("with a stuck store bit", ST_MBIST_DONE | ST_MBIST_FAIL | ST_ERR_RESULT_READ, 1'b1);
-        store_stuck = 1'b0;
+        memory_faults::two_port.active = 1'b0;
         expect_copy_kept(copy);
 
         // Clear MBIST_DONE alone, so that irq falls with MBIST_FAIL still set
@@ -1389,9 +1384,9 @@ module sheetra_tb;
 
         // Hold a results bit at zero, which only a read of ones finds
         note("MBIST with bit 40 of results word 77 stuck at 0");
-        results_stuck = 1'b1;
+        memory_faults::single_port = stuck_bit(0, 77, 40, 1'b0);
         run_mbist("with a stuck results bit", ST_MBIST_DONE | ST_MBIST_FAIL, 1'b0);
-        results_stuck = 1'b0;
+        memory_faults::single_port.active = 1'b0;
         clear_flags();
 
         // Repeat the test without a fault
@@ -1404,6 +1399,7 @@ module sheetra_tb;
         note("SEARCH after MBIST");
         load_jobs({job_search(1, 0, 1, 0, 32'h1)});
         run_list(4000, ST_DONE | 32'h0001_0000, "after the SEARCH");
+`endif
     endtask
 
     // Full SEARCH entry
