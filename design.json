@@ -74,7 +74,8 @@
       "+test=refusals",
       "+test=results",
       "+test=mbist",
-      "+test=jobfull"
+      "+test=jobfull",
+      "+test=mbist_fault"
     ]
   },
   "spec": "doc/specification.rst",
