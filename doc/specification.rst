@@ -553,3 +553,12 @@ pass length               1,024 reads, passes overlapped, at most 1,030 cycles a
 placed slack              within 5% of the period (0.42 ns) at the slow corner with
                           scan, clock gates, OCV and uncertainty
 ========================= ===========================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4134c7d. The misses of the first full sign-off pass
+were answered in the constraints, the flow and the testbench, so no RTL change
+followed them. A later RTL change must give its reason (a report, a
+review finding or a failing test) in its commit message, and the sign-off
+coverage check runs in the landing checks from the freeze on.

@@ -161,6 +161,12 @@ enter_test_view 0
 repair_timing -setup -setup_margin 0.05
 leave_test_view
 repair_timing -hold -hold_margin 0.04
+
+# Repair test-mode hold on placement estimates
+# With routed estimates every delay cell on the scan_en tree routes its net
+# again before the next move, which took over 25 minutes for 145 endpoints.
+# The router still takes up every net that the pass touches.
+estimate_parasitics -placement
 enter_test_view free
 repair_timing -hold -hold_margin 0.04
 leave_test_view

@@ -68,7 +68,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_gds.hash
 	$(call RUN,9_fill) $(KLAYOUT) -r flow/fill.py -rd input_file=$(FLOW_DIR)/9_stream.gds \
 		-rd output_file=$@ -rd def_file=$(FLOW_DIR)/final.def -rd report_file=$(FLOW_DIR)/reports/9_fill.txt > $(LOG_DIR)/9_fill.log 2>&1 || \
 		{ tail -20 $(LOG_DIR)/9_fill.log; exit 1; }
-	@grep "^fill: density" $(LOG_DIR)/9_fill.log
+	@grep "^fill: density\|^fill: window" $(LOG_DIR)/9_fill.log
 
 # Hand-off views
 # Each corner and mode is written in a session of its own.
@@ -114,7 +114,7 @@ $(FLOW_DIR)/eco.gds: $(FLOW_DIR)/eco_gds.hash
 	$(call RUN,eco_fill) $(KLAYOUT) -r flow/fill.py -rd input_file=$(FLOW_DIR)/eco_stream.gds \
 		-rd output_file=$@ -rd def_file=$(FLOW_DIR)/eco.def -rd report_file=$(FLOW_DIR)/reports/eco_fill.txt > $(LOG_DIR)/eco_fill.log 2>&1 || \
 		{ tail -20 $(LOG_DIR)/eco_fill.log; exit 1; }
-	@grep "^fill: density" $(LOG_DIR)/eco_fill.log
+	@grep "^fill: density\|^fill: window" $(LOG_DIR)/eco_fill.log
 
 # Picture of the final layout for the run records
 picture: runs/final.png

@@ -11,19 +11,25 @@ import pya
 # Metal1 gets bars that fit between the follow-pin rails of a row, because
 # the rows cover most of the core and hold little Metal1 over fill cells.
 # Metal2 carries little routing outside the SRAM channels, so its squares are
-# larger (60% in open area). On Metal2 to Metal5 the gaps between routed wires
-# that take no square get a second pass of 1.0 um squares, which keeps
-# Metal2 above the 35% global minimum once the die is routed.
+# larger (60% in open area). The gaps between routed wires that take no
+# square get a second pass of 1.0 um squares, the smallest fill width that
+# the extra rules allow (MnFil.a1).
+# Metal2 and Metal3 carry most of the routing in the logic area, where the
+# 800 um windows fell to 19% against their 25% minimum. Their squares come
+# right up to the 0.42 um filler spacing (MnFil.c), and their gaps get a
+# third pass on a grid shifted by half a pitch across the routing direction.
 # Activ and GatPoly fill is a dummy transistor: a 3.4 um Activ square crossed
 # by a 5.0 x 1.4 um GatPoly bar that overhangs it by 0.8 um on both ends.
 metal_square = 3.0
 metal_gap = 1.2
 metal_keepaway = 0.5
+dense_keepaway = 0.0
 small_square = 1.0
 small_gap = 0.42
+small_keepaway = 0.21
 rail_bar = (4.0, 1.6)
 rail_gap = 0.6
-rail_keepaway = 0.5
+rail_keepaway = 0.15
 metal2_square = 3.4
 metal2_gap = 1.0
 top_square = 8.0
@@ -129,11 +135,14 @@ fill("Activ and GatPoly", free, cell, footprint)
 # area lands off the 5 nm manufacturing grid. Every pitch and offset below is a
 # multiple of 5 nm, so every fill shape stays on it.
 grid_origin = pya.Point(0, 0)
+dense_layers = {10: pya.Point(um(0.71), 0), 30: pya.Point(0, um(0.71))}
 for name, number in metals:
     if number == 8:
         width, height, gap, keepaway = *rail_bar, rail_gap, rail_keepaway
     elif number == 10:
-        width, height, gap, keepaway = metal2_square, metal2_square, metal2_gap, metal_keepaway
+        width, height, gap, keepaway = metal2_square, metal2_square, metal2_gap, dense_keepaway
+    elif number in dense_layers:
+        width, height, gap, keepaway = metal_square, metal_square, metal_gap, dense_keepaway
     else:
         width, height, gap, keepaway = metal_square, metal_square, metal_gap, metal_keepaway
     drawn = layer_region(number, 0) + layer_region(number, 2)
@@ -144,12 +153,16 @@ for name, number in metals:
     cell, footprint = make_cell(f"FILL_{name.upper()}", width + gap, height + gap,
                                 [((number, 22), (gap / 2, gap / 2, gap / 2 + width, gap / 2 + height))])
     remaining = fill(name, free, cell, footprint, grid_origin)
-    if number == 8:
-        continue
+
+    # Fill the gaps with small squares
     offset = small_gap / 2
     cell, footprint = make_cell(f"FILL_{name.upper()}_SMALL", small_square + small_gap, small_square + small_gap,
                                 [((number, 22), (offset, offset, offset + small_square, offset + small_square))])
-    fill(f"{name} gaps", remaining, cell, footprint, grid_origin)
+    if number == 8 or number in dense_layers:
+        remaining -= drawn.sized(um(small_keepaway))
+    remaining = fill(f"{name} gaps", remaining, cell, footprint, grid_origin)
+    if number in dense_layers:
+        fill(f"{name} shifted gaps", remaining, cell, footprint, dense_layers[number])
 
 # Fill TopMetal1 and TopMetal2
 offset = top_gap / 2
@@ -161,14 +174,18 @@ for name, number in top_metals:
                                 [((number, 22), (offset, offset, offset + top_square, offset + top_square))])
     fill(name, free, cell, footprint, grid_origin)
 
-# Report global densities
+# Report densities
 # The limits are the kit's global rules (AFil.g, GFil.g, Mn.j and Mn.k, TMn.c
-# and TMn.d) over the whole die. Sign-off judges them, together with the
-# 800 um windows.
-area = top.bbox().area()
+# and TMn.d) over the whole die, and for Metal1 to Metal5 the 25% minimum in
+# every 800 um window stepped by 400 um from the die corner (MnFil.h).
+# Sign-off judges them with the deck.
+box = top.bbox()
+area = box.area()
 limits = [("Activ", 1, 0.35, 0.55), ("GatPoly", 5, 0.15, 1.0)]
 limits += [(name, number, 0.35, 0.60) for name, number in metals]
 limits += [(name, number, 0.25, 0.70) for name, number in top_metals]
+window = um(800.0)
+step = um(400.0)
 with open(report_file, "w") as report:
     for name, number, low, high in limits:
         covered = (layer_region(number, 0) + layer_region(number, 22)).merged()
@@ -176,6 +193,19 @@ with open(report_file, "w") as report:
         verdict = "ok" if low <= density <= high else "outside"
         print(f"fill: density {name:9s} {100 * density:5.1f}% (limits {100 * low:.0f} to {100 * high:.0f}%) {verdict}")
         report.write(f"density_{name.lower()}_pct {100 * density:.1f}\n")
+        if (name, number) not in metals:
+            continue
+        lowest = None
+        for x in range(box.left, box.right - window + 1, step):
+            for y in range(box.bottom, box.top - window + 1, step):
+                frame_box = pya.Box(x, y, x + window, y + window)
+                share = (covered & pya.Region(frame_box)).area() / frame_box.area()
+                if lowest is None or share < lowest[0]:
+                    lowest = (share, x * dbu, y * dbu)
+        verdict = "ok" if lowest[0] >= 0.25 else "below"
+        print(f"fill: window  {name:9s} {100 * lowest[0]:5.1f}% lowest, at ({lowest[1]:.0f}, {lowest[2]:.0f}) um "
+              f"(limit 25%) {verdict}")
+        report.write(f"window_min_{name.lower()}_pct {100 * lowest[0]:.1f}\n")
 
 layout.write(output_file)
 print(f"fill: wrote {output_file} after {time.time() - started:.0f} s")
