@@ -99,11 +99,11 @@ include flow/backend.mk
 include scripts/checks.mk
 
 # Sign-off
-# Everything is rebuilt from the checkout up to the final GDS, then the sign-off
+# Everything is rebuilt from the checkout up to the ECO stream, then the sign-off
 # command judges it and the project's own checks run. Both must pass.
 THREADS ?= 8
 
 .PHONY: signoff
-signoff: gds eco picture
+signoff: eco picture
 	signoff run signoff/sheetra_chip.toml -j $(THREADS)
 	$(MAKE) own-checks

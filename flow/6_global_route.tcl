@@ -152,7 +152,11 @@ if {$overflow > 0} {
 # their real slew, so slew, load and setup are repaired before hold. Detailed
 # routing detours round the SRAM strips, and extraction reads 12% more
 # capacitance at the slow corner, so slew and load keep a fifth in hand. Setup
-# and hold are repaired in the passes used after the tree.
+# is repaired in the functional and capture views, and functional hold after
+# it. Test-mode hold is left to the tree stage and the ECO stage, because here
+# every delay cell on the scan_en tree routed its net again before the next
+# move (over 25 minutes for 145 endpoints), and a pass on placement estimates
+# left the incremental router congested.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
@@ -161,17 +165,29 @@ enter_test_view 0
 repair_timing -setup -setup_margin 0.05
 leave_test_view
 repair_timing -hold -hold_margin 0.04
-
-# Repair test-mode hold on placement estimates
-# With routed estimates every delay cell on the scan_en tree routes its net
-# again before the next move, which took over 25 minutes for 145 endpoints.
-# The router still takes up every net that the pass touches.
-estimate_parasitics -placement
-enter_test_view free
-repair_timing -hold -hold_margin 0.04
-leave_test_view
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_congestion_repair.rpt
+
+# Route again
+# The incremental router left congestion after the repairs (GRT-0116) on a
+# die with 16% of its tracks in use, so every net is routed again with the
+# full congestion iterations, and detailed routing starts only without
+# overflow.
+file delete -force $report_dir/6_congestion_final.rpt
+tee -variable final_route_log [list global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $report_dir/6_congestion_final.rpt \
+    -allow_congestion \
+    -verbose]
+regexp {(\d+)\s*$} [lindex [regexp -all -inline -line {^Total\s+\d+\s+\d+\s.*$} $final_route_log] end] -> final_overflow
+if {![info exists final_overflow]} {
+    error "the second global route log holds no overflow figure"
+}
+puts "Global route overflow after repair $final_overflow"
+if {$final_overflow > 0} {
+    write_db $flow_dir/6_global_route_overflow.odb
+    error "global route after repair left an overflow of $final_overflow"
+}
 estimate_parasitics -global_routing
 
 # Repair antennas
@@ -181,6 +197,7 @@ check_placement -verbose
 # Report figures
 set figures [concat [slack_figures] [list \
     overflow $overflow \
+    overflow_after_repair $final_overflow \
     overflow_sram_mouths $mouth_overflow \
     sram_input_diodes $diode_count] [cell_figures]]
 write_figures $report_dir/6_global_route.txt $figures

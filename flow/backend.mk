@@ -24,7 +24,7 @@ $(eval $(call hash_rule,6_global_route,$(FLOW_DIR)/5_cts.odb flow/6_global_route
 $(eval $(call hash_rule,7_detail_route,$(FLOW_DIR)/6_global_route.odb flow/7_detail_route.tcl $(BACKEND_COMMON)))
 $(eval $(call hash_rule,8_finish,$(FLOW_DIR)/7_detail_route.odb flow/8_finish.tcl $(BACKEND_COMMON)))
 $(eval $(call hash_rule,9_gds,$(FLOW_DIR)/final.def flow/9_gds.py flow/fill.py))
-$(eval $(call hash_rule,views,$(FLOW_DIR)/final.odb flow/views.tcl $(BACKEND_COMMON)))
+$(eval $(call hash_rule,views,$(FLOW_DIR)/eco.odb flow/views.tcl $(BACKEND_COMMON)))
 $(eval $(call hash_rule,eco,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef flow/eco.tcl $(BACKEND_COMMON)))
 $(eval $(call hash_rule,eco_gds,$(FLOW_DIR)/eco.def flow/9_gds.py flow/fill.py))
 
@@ -93,7 +93,7 @@ $(HANDOFF_DIR)/sheetra_shift.sdc $(HANDOFF_DIR)/sheetra_capture.sdc: $(HANDOFF_D
 	VIEW_CORNER=typ VIEW_MODE=$* $(call RUN,views_$*) $(OPENROAD) flow/views.tcl \
 		> $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/sheetra_chip.gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/sheetra_chip.gds: $(FLOW_DIR)/eco.gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 

@@ -15,11 +15,11 @@ array set corner_name {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m4
 array set capacitance_scale {slow 1.12 typ 1 fast 0.88}
 puts "Views: corner $corner, mode $mode"
 
-# Load final database
+# Load the ECO database
 foreach lib $libs($corner) {
     read_liberty $lib
 }
-read_db $flow_dir/final.odb
+read_db $flow_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/sheetra_$mode.sdc
 
