@@ -136,3 +136,8 @@ bus into the lanes from 224 to 288 bits (see the specification, Correlator
 lanes). The change is exact and is covered by every bench run that compares
 results with the model. It has not been through a review of its own yet.
 
+The clock tree gained buffer chains ahead of the ``irq``, ``busy`` and ``fe_en``
+registers and on the ``clk`` legs of the test clock muxes, which are now tapped
+at the root, and the ``scan_out`` pins are gated by ``test_mode`` (see the
+specification, Clock tree and Port timing). These change the clock and test
+structure of the plan and have not been through a review of their own yet.

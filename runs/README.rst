@@ -79,3 +79,33 @@ this table.
      - 0 (router)
      - 1,015,933
      - backend.rst, signoff.rst
+   * - whole sign-off run: first-pass ECO database, with the constraints, testbench and fill of 54916cf
+     - 54916cf (layout 5866de0)
+     - SIGNOFF FAIL, 23 checks passed
+     - -1.590 (sign-off, ``scan_out`` output paths)
+     - -5.9 (sign-off, 4 endpoints)
+     - -0.928 (sign-off)
+     - 0
+     - 0 (DRC deck, main, extra and density rules)
+     - 1,015,933
+     - second_pass.rst
+   * - second back end, routed database before the ECO
+     - 702cfef
+     - detailed route and finish
+     - -0.069 (sign-off, 1 endpoint)
+     - -0.1 (sign-off)
+     - -0.007 in shift and capture (sign-off)
+     - 0
+     - 0 (router)
+     - 1,018,288
+     - second_pass.rst
+   * - second back end, ECO stage
+     - 702cfef
+     - ECO database (stream and fill not finished)
+     - -0.304 (sign-off, 1 endpoint)
+     - -0.3 (sign-off)
+     - +0.065 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,019,060
+     - second_pass.rst

@@ -13,68 +13,79 @@ that the host loaded over SPI is done. The die is 2.805 x 2.805 mm with a
 
 ## Status
 
-The chip is **not signed off**. The RTL, the testbench, the model and the
-flow to a filled GDS with seal ring are complete, and the run below is the first
-full pass. No run has given SIGNOFF PASS. Every miss is listed in
-`signoff/pending` with its figure and cause. The figures come from the flow scripts of commit
-5866de0 on the RTL of commit 4134c7d, with the sign-off command run group by group
-(build/signoff/f_*), because a whole run did not fit in the session. Timing was
-judged on the database of the ECO stage, which the configuration now names; the
-layout, logic, gate-simulation and deck groups were run on the routed database
-before the ECO, which differs from it in 13 resized cells and 26 rerouted nets.
+The chip is **not signed off**. No run has given SIGNOFF PASS, and every miss is
+listed in `signoff/pending` with its figure and cause. The RTL is frozen at
+commit 4134c7d.
+
+Two layouts stand behind the figures below. The **first-pass layout** is the
+routed ECO database of the flow scripts of commit 5866de0. The first whole
+`signoff run` (every check, mode and corner) was made on it, streamed and
+filled by the fill script of commit 54916cf and judged against the constraints,
+testbench and SRAM models of that commit. It ended in SIGNOFF FAIL with 23
+checks passed, DRC and LVS clean, and the misses listed below
+(runs/second_pass.rst). The **second-pass layout** is what the committed flow
+builds: it answers the timing, clock and electrical misses of the first pass in
+the constraints and the flow. It was built to its ECO database with the flow
+scripts of commit 702cfef, and the sign-off command's timing, clock,
+electrical, constraint, placement, routing and antenna checks were run on its
+routed database before the ECO and after it. Its ECO stream and fill were
+still being written when the session ended, so the sign-off command's DRC, LVS,
+IR, logic and gate-simulation checks were not run on the second-pass layout.
+The project's own checks were run on its netlist. The picture above is the
+second-pass routed database before the ECO.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| pass length | at most 1,030 cycles | 1,024.00 cycles | bench `workload`, `bench_pass_cycles` |
-| testbench on RTL | every run passes | 11 of 11, 14 s in the sign-off tool | `signoff --only bench` |
-| coverage | 90% of lines and branches | passed | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 24 or 25 of 30, 17 of 20 | open, see pending |
-| gate simulation | synthesized and final netlist | 22 of 22 items | `signoff --only gatesim` |
-| equivalence, structure, crossings | clean | equiv, rtl, structure and size pass; crossings pass after the listed schemes were added | `signoff --only logic` |
-| setup, functional, slow corner | no negative slack | +0.033 ns after the ECO stage (-0.397 ns before it) | `signoff --only timing` on the ECO database |
-| hold, functional, fast corner | no negative slack | +0.064 ns after the ECO stage | `signoff --only timing` on the ECO database |
-| setup and hold in shift and capture | no negative slack | capture setup -1.72 ns, hold -0.34 ns | open |
-| port budgets against the clock pin | the specification's budgets | counted from the mean register arrival, 2.1 to 2.9 ns after the pin | open, see pending |
-| clock tree, slew, load, fanout | tool limits | port skew up to 1.5 ns, clock slew 462 ps, 51 slew and 24 load misses | open |
-| placement, macros, grid, antennas | clean | pass | `signoff --only layout` |
-| routing layers | signal nets on Metal1 to Metal5 | bond-pad pins of 24 pad nets on TopMetal2 | open, see pending |
-| static IR drop | 2% per rail at 1.25 x cancellation power (1.6% at 1.0 x) | VDD 0.67%, VSS 0.46% at 1.0 x, so 0.84% and 0.58% at 1.25 x | `signoff` ir on the group-A window |
-| DRC and LVS | no marker | LVS passes (25 of 25 items); the DRC run had not ended, and its finished parts hold about 2.5 million off-grid fill markers and 8 fill-density windows; the fill script is since corrected: on the ECO stream it keeps every global density in its limits (Metal1 44.4% to Metal5 50.2%) and a probe of 1.67 million of its fill shapes found none off the 5 nm grid, but the deck has not judged it | `signoff --only decks`, on the GDS before the ECO |
-| flops behind clock gates | at least 92% | 98.72% | `make gated_flops` |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation, rings and straps included | `make tm2_spacing` on the GDS before the ECO |
-| control outputs after reset (four-state) | none unknown | fe_en, spi_miso, irq, busy known; scan_out[2:0] unknown in the functional mode | open, see pending |
-| idle and capture-only power | at most 12% and 20% of full load | not measured | open, see pending |
-| SRAM enables in a netlist simulation | only in a pass or capture | passes on RTL; netlist run not made | open |
-| scan shift through every chain | every chain | 4 chains of 1,779 to 1,780 flops pass | `make scan_shift` |
+| pass length | at most 1,030 cycles | 1,024.00 cycles | bench `workload`, `bench_pass_cycles`, whole run |
+| testbench on RTL | every run passes | 12 of 12 runs, 17 of 17 items | whole run |
+| coverage | 90% of lines and branches | 97.4% of lines, 92.1% of branches | whole run |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | whole run |
+| gate simulation | synthesized and final netlist | 24 of 24 items | whole run |
+| equivalence, structure, crossings | clean | pass | whole run |
+| setup, every mode, slow corner | no negative slack | second pass: -0.304 ns on one MBIST endpoint after the ECO, -0.069 ns on one code-generator endpoint before it; first-pass layout: -1.72 ns in capture | `--only slack` on the second-pass databases; whole run |
+| hold, every mode, slow and fast corners | no negative slack | second pass after the ECO: met in every mode, +0.065 ns at the fast corner (-0.007 ns on one endpoint before the ECO); first-pass layout: -3.02 ns | `--only slack` on the second-pass databases; whole run |
+| port budgets against the clock pad | the specification's budgets | pass (`sdc`), budgets counted from the pad edge | whole run |
+| clock tree, slew, load, fanout | tool limits | second pass after the ECO: port skew up to 1.04 ns (MISO flop in capture, limit 0.5 ns), 483 ps of clock slew on 17 pins, 24 slew and 5 load misses, two clock buffers with a fanout of 16 | `--only clocks,electrical` on the second-pass ECO database, open |
+| placement, macros, grid, antennas | clean | pass | whole run |
+| routing layers | signal routing on Metal1 to Metal5 | routed wires on Metal2 to Metal5; 24 pad nets reach TopMetal2 only at the kit's pad pins and bond pads | whole run, pending as a `tool:` row |
+| DRC and LVS | no marker | DRC clean (main, extra and density rules), LVS 25 of 25 | whole run |
+| static IR drop | 2% per rail at 1.25 x cancellation power (1.6% at 1.0 x) | first-pass layout: VDD 0.67%, VSS 0.46% at 1.0 x (sign-off). Second-pass netlist at 1.25 x over the group-A half: VDD 1.05%, VSS 2.15%, over the limit at one cluster of clock buffers (estimate: typical-only SRAM Liberty) | whole run; `make ir_drop`, open |
+| flops behind clock gates | at least 92% | 98.72% | `make gated_flops` on the second-pass netlist |
+| idle and capture-only power | at most 12% and 20% of full load | 3.68% and 4.68% of 57.6 mW of standard-cell power | `make power_ratios` on the second-pass netlist |
+| SRAM enables in a netlist simulation | only in a pass or capture | no enable outside its window, no BIST enable in the workload | `make sram_enables` on the second-pass netlist |
+| control outputs after reset (four-state) | none unknown | none unknown in 421 cycles, RTL and netlist | `make reset_xstate` on the second-pass netlist |
+| scan shift through every chain | every chain | 4 chains of 1,779 and 1,780 flops pass | `make scan_shift` on the second-pass netlist |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation in the first pass | `make tm2_spacing` |
 | utilization at the floorplan | 53% | 52.9% | `make check-floorplan` |
-| placed cells | about 31,000 (estimate) | 62,857 after routing, 44,175 after synthesis without buffers | see below |
+| placed cells | about 31,000 (estimate) | 63,066 in the second-pass ECO database, 44,101 logic cells after synthesis | `--only placement`; whole run |
 
 Cells: synthesis gave 48,179 cells without buffers at `LANES` = 8 and 44,175 at
 `LANES` = 6, so the design uses six lanes, the setting nearest the estimate of
 31,000. The canceller (about 7,900 cells), the job list (1,024 flops) and the
 6,600 tie cells that hold the reset pins of flops without a reset make the
 difference. The tree, repair buffers and hold cells bring the routed count to
-62,857.
+about 63,000.
 
-RTL freeze has not been declared, because the timing misses above may still call
-for RTL changes (the crossing paths in capture mode and the NCO offset fan-out).
+The design has one level, `sheetra_chip`, so there is no flat timing across a
+hierarchy to run.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs its 11 runs on RTL |
+| `make bench` | builds the testbench with Verilator and runs its 12 runs on RTL |
 | `python3 model/sheetra_model.py` | regenerates the test cases in tests/cases/ from the reference model |
 | `make place` | synthesis, floorplan, power grid and placement (build/flow/4_place.odb) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make gds` | clock tree, routing, finish and the final GDS with seal ring and fill |
-| `make eco` | the scripted ECO stage on the routed database |
+| `make eco` | the scripted ECO stage on the routed database, with its own stream and fill |
+| `make signoff` | everything from the checkout to the ECO stream, then the sign-off command and the own checks |
 | `make own-checks` | the project's own checks (scan shift, reset X, SRAM enables, power ratios, gated flops, IR drop, TopMetal2 spacing) |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff/ |
 | `bash .ci/run` | the landing checks |
 
 The test command is `bash .ci/run`. It runs the model's self-test,
-`signoff run signoff/sheetra_chip.toml --only lock,design,bench,mutants`, the
+`signoff run signoff/sheetra_chip.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (which fails on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply), `signoff run --early` on
 the placed database and the floorplan check, and ends with a line
