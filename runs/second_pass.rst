@@ -40,7 +40,10 @@ muxes at the leaf level (up to 4.4 ns). The tree stage now taps each mux's
 ``clk`` leg at the root and delays it, and the status registers, with buffer
 chains until they reach the mean. In this run that took 5 and 4 buffers for the
 muxes and 12 to 13 for each status register, which put every group within
-0.15 ns below the mean of 3.258 ns on placement estimates.
+0.15 ns below the mean of 3.258 ns on placement estimates. That mean comes
+from the stage log: the figure ``clock_mean_ns`` in reports/5_cts.txt reads
+2.245 ns, the last SRAM's clock mean, because the SRAM lead measurement reuses
+the variable name in flow/5_cts.tcl.
 
 **Scan outputs.** The last flop of each chain is a data register without reset,
 so ``scan_out`` was unknown after reset and counted as a port register in the
