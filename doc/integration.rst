@@ -42,5 +42,9 @@ Test
 
 With ``test_mode`` high, all registers run on ``clk``, resets come straight from
 ``rst_n`` and the four scan chains shift at up to 20 MHz while ``scan_en`` is
-high. The chain lengths and order are written with the netlist. MBIST is started
+high. The tester must hold ``rst_n`` high through shift and capture, because
+reset paths are timed only in normal operation, and it must strobe ``scan_out``
+and ``spi_miso`` only in shift cycles. ``scan_out`` stays low while
+``test_mode`` is low. Every tester budget counts from the ``clk`` edge at the
+pad. The chain lengths and order are written with the netlist. MBIST is started
 over SPI and reports in STATUS.
