@@ -101,7 +101,7 @@ this table.
      - second_pass.rst
    * - second back end, ECO stage
      - 702cfef
-     - ECO database (stream and fill not finished)
+     - ECO stream with seal ring and fill, decks not run
      - -0.304 (sign-off, 1 endpoint)
      - -0.3 (sign-off)
      - +0.065 (sign-off)

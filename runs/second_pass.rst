@@ -197,8 +197,10 @@ first pass), with VDD at 1.052%. The group-B window was not run, because the
 check stops at the first failing window.
 
 Not run on the second-pass layout: the sign-off command's DRC, LVS, IR, logic
-and gate-simulation checks, because its ECO stream and fill were still being
-written when the session ended.
+and gate-simulation checks, because its ECO stream and fill (40 minutes) were
+finished too late in the session. The fill report of that stream gives the
+emptiest 800 um windows as 29.9%, 26.6%, 27.6%, 28.8% and 29.6% on Metal1 to
+Metal5, against the 25% minimum.
 
 Next fixes
 ----------

@@ -29,8 +29,10 @@ the constraints and the flow. It was built to its ECO database with the flow
 scripts of commit 702cfef, and the sign-off command's timing, clock,
 electrical, constraint, placement, routing and antenna checks were run on its
 routed database before the ECO and after it. Its ECO stream and fill were
-still being written when the session ended, so the sign-off command's DRC, LVS,
-IR, logic and gate-simulation checks were not run on the second-pass layout.
+finished too late for the sign-off command's DRC, LVS, IR, logic and
+gate-simulation checks, which were not run on the second-pass layout. The fill
+report of that stream gives every metal at least 26.6% in its emptiest 800 um
+window.
 The project's own checks were run on its netlist. The picture above is the
 second-pass routed database before the ECO.
 
