@@ -99,3 +99,8 @@ output_ns = [0.0, 35.0]
 [[goal]]
 figure = "bench_pass_cycles"
 max = 1030
+
+# Outline at RTL freeze: 2,805 um square, from 53% utilization of the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 7868025
