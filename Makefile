@@ -96,7 +96,10 @@ FORCE:
 
 # Back-end stages and the project's own checks
 include flow/backend.mk
+include flow/views.mk
 include scripts/checks.mk
+include scripts/package.mk
+include tb/kit_models.mk
 
 # Sign-off
 # Everything is rebuilt from the checkout up to the ECO stream, then the sign-off
@@ -105,5 +108,7 @@ THREADS ?= 8
 
 .PHONY: signoff
 signoff: eco picture
-	signoff run signoff/sheetra_chip.toml -j $(THREADS)
-	$(MAKE) own-checks
+	status=0; \
+	signoff run signoff/sheetra_chip.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks package-checks check-floorplan || status=1; \
+	exit $$status

@@ -47,6 +47,30 @@ def tm2_spacing(directory):
     write(directory, "README", comment("tm2_spacing", "bad_tm2_spacing.gds, two 10 um TopMetal2 lines 3 um apart over 80 um", "#"))
 
 
+def check_pinout(directory, source):
+    import klayout.db as kdb
+
+    layout = kdb.Layout()
+    layout.read(source)
+    top = layout.top_cell()
+
+    # Move the clk bond pad 2 um east along the south side
+    moved = None
+    for inst in top.each_inst():
+        if inst.cell.name.startswith("bondpad") and any(
+                str(value).split(".")[0] == "IO_BOND_u_pad_clk" for key, value in (layout.properties(inst.prop_id) or [])):
+            inst.transform(kdb.DTrans(2.0, 0.0))
+            moved = inst.dbbox().center()
+    if moved is None:
+        raise SystemExit(f"make_bad_inputs: no bond pad of u_pad_clk in {source}")
+
+    os.makedirs(directory, exist_ok=True)
+    path = os.path.join(directory, "bad_check_pinout.gds")
+    layout.write(path)
+    print(f"make_bad_inputs: moved the u_pad_clk bond pad to ({moved.x:.3f}, {moved.y:.3f})")
+    print(f"make_bad_inputs: wrote {path}")
+
+
 CHIP_PORTS = """module sheetra_chip (
     input  clk,
     input  rst_n,
@@ -284,6 +308,7 @@ def ir_drop(directory, source=None):
 
 
 GENERATORS = {
+    "check_pinout": check_pinout,
     "ir_drop": ir_drop,
     "gated_flops": gated_flops,
     "sram_enables": sram_enables,
@@ -295,11 +320,11 @@ GENERATORS = {
 parser = argparse.ArgumentParser()
 parser.add_argument("check", choices=sorted(GENERATORS))
 parser.add_argument("directory")
-parser.add_argument("--source", help="folder of the workload's window dumps")
+parser.add_argument("--source", help="folder of the workload's window dumps, or the GDS for check_pinout")
 arguments = parser.parse_args()
-if arguments.check == "ir_drop":
+if arguments.check in ("ir_drop", "check_pinout"):
     if not arguments.source:
-        parser.error("ir_drop needs --source")
-    ir_drop(arguments.directory, arguments.source)
+        parser.error(f"{arguments.check} needs --source")
+    GENERATORS[arguments.check](arguments.directory, arguments.source)
 else:
     GENERATORS[arguments.check](arguments.directory)
