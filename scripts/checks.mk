@@ -56,7 +56,7 @@ define checks_expect_fail
 endef
 
 .PHONY: own-checks own-checks-bad scan_shift reset_xstate reset_xstate_rtl reset_xstate_netlist \
-    sram_enables power_ratios gated_flops ir_drop tm2_spacing \
+    sram_enables power_ratios power_report gated_flops ir_drop tm2_spacing \
     bad_scan_shift bad_reset_xstate bad_sram_enables bad_sram_enables_bist bad_power_ratios bad_gated_flops \
     bad_ir_drop bad_tm2_spacing
 
@@ -162,19 +162,28 @@ bad_sram_enables_bist:
 	    WORKLOAD_DIR=$(CHECKS_DIR)/bad_sram_enables_bist/run,^sram_enables: FAIL.*BIST_EN,bad_sram_enables_bist)
 
 # Idle and capture-only power against the cancellation pass
+# Bring each window dump up to date with the final netlist
+# $(1) dump folder, $(2) windows
+define checks_need_vcd
+	@for window in $(2); do \
+	    $(MAKE) --no-print-directory -f scripts/checks.mk $(1)/$$window.vcd || exit 1; done
+endef
+
 POWER_ODB ?= $(FINAL_ODB)
 POWER_SPEF ?= $(FINAL_SPEF)
 POWER_SDC ?= $(CHECKS_SDC)
 POWER_VCD_DIR ?= $(WORKLOAD_DIR)
 POWER_SCOPE ?= sheetra_tb/dut
 
-power_ratios: $(POWER_VCD_DIR)/idle.vcd $(POWER_VCD_DIR)/capture.vcd $(POWER_VCD_DIR)/cancel.vcd
+power_ratios:
+	$(call checks_need_vcd,$(POWER_VCD_DIR),idle capture cancel)
 	$(call checks_run,$(CHECKS_DIR)/power_ratios/power_ratios.log,ODB=$(POWER_ODB) SPEF=$(POWER_SPEF) \
 	    SDC="$(POWER_SDC)" VCD_DIR=$(POWER_VCD_DIR) SCOPE=$(POWER_SCOPE) IDLE_MAX_PCT=12 CAPTURE_MAX_PCT=20 \
 	    MIN_ANNOTATED_PCT=95 $(checks_openroad) scripts/power_ratios.tcl,^power_ratios: PASS)
 
 # Idle activity taken from the cancellation window stands for a design that never rests
-bad_power_ratios: $(WORKLOAD_DIR)/capture.vcd $(WORKLOAD_DIR)/cancel.vcd
+bad_power_ratios:
+	$(call checks_need_vcd,$(WORKLOAD_DIR),capture cancel)
 	@mkdir -p tests/cases/bad_power_ratios
 	ln -sf $(abspath $(WORKLOAD_DIR)/cancel.vcd) tests/cases/bad_power_ratios/idle.vcd
 	ln -sf $(abspath $(WORKLOAD_DIR)/capture.vcd) tests/cases/bad_power_ratios/capture.vcd
@@ -183,6 +192,20 @@ bad_power_ratios: $(WORKLOAD_DIR)/capture.vcd $(WORKLOAD_DIR)/cancel.vcd
 	    > tests/cases/bad_power_ratios/README
 	$(call checks_expect_fail,power_ratios,POWER_VCD_DIR=tests/cases/bad_power_ratios \
 	    WORKLOAD_DIR=$(WORKLOAD_DIR) CHECKS_DIR=$(CHECKS_DIR)/bad_power_ratios/run,^power_ratios: FAIL)
+
+# Power report of every window, split by group, at the typical and slow corners
+POWER_SLOW_SPEF ?= $(patsubst %_nominal.spef,%_slow.spef,$(POWER_SPEF))
+POWER_RUN ?= $(FINAL_STAGE) database $(POWER_ODB)
+
+# Take the gated share from a fresh gated_flops run, which writes its figure even
+# when it misses its target
+power_report:
+	$(call checks_need_vcd,$(POWER_VCD_DIR),cancel cancel_b idle capture)
+	@$(MAKE) --no-print-directory -f scripts/checks.mk gated_flops || true
+	$(call checks_run,$(CHECKS_DIR)/power_report/power_report.log,ODB=$(POWER_ODB) SPEF=$(POWER_SPEF) \
+	    SLOW_SPEF=$(POWER_SLOW_SPEF) SDC="$(POWER_SDC)" VCD_DIR=$(POWER_VCD_DIR) SCOPE=$(POWER_SCOPE) \
+	    MIN_ANNOTATED_PCT=95 GATED_LOG=$(CHECKS_DIR)/gated_flops/gated_flops.log RUN="$(POWER_RUN)" \
+	    REPORT=$(CHECKS_DIR)/power_report/power_report.txt $(checks_openroad) scripts/power_report.tcl,^power_report: written)
 
 # Share of flops behind a clock gate
 GATED_ODB ?= $(FINAL_ODB)
@@ -209,12 +232,30 @@ checks_ir = ODB=$(IR_ODB) SPEF=$(IR_SPEF) SDC="$(IR_SDC)" VCD=$(IR_VCD_DIR)/$(1)
     $(if $(IR_SOURCES),SOURCES_VDD=$(IR_SOURCES)/VDD.sources SOURCES_VSS=$(IR_SOURCES)/VSS.sources) \
     $(checks_openroad) scripts/ir_drop.tcl
 
-ir_drop: $(IR_VCD_DIR)/cancel.vcd $(IR_VCD_DIR)/cancel_b.vcd
-	$(call checks_run,$(CHECKS_DIR)/ir_drop/cancel.log,$(call checks_ir,cancel),^ir_drop: PASS)
-	$(call checks_run,$(CHECKS_DIR)/ir_drop/cancel_b.log,$(call checks_ir,cancel_b),^ir_drop: PASS)
+# Run a window into its log and mark it failed, so that the other window still runs
+# $(1) window
+define checks_ir_window
+	@mkdir -p $(CHECKS_DIR)/ir_drop
+	@echo "== ir_drop $(1)"
+	@rm -f $(CHECKS_DIR)/ir_drop/$(1).failed
+	@$(call checks_ir,$(1)) > $(CHECKS_DIR)/ir_drop/$(1).log 2>&1; status=$$?; cat $(CHECKS_DIR)/ir_drop/$(1).log; \
+	    if [ $$status -ne 0 ] || ! grep -q '^ir_drop: PASS $(1)$$' $(CHECKS_DIR)/ir_drop/$(1).log; then \
+	    echo "-- FAIL, see $(CHECKS_DIR)/ir_drop/$(1).log"; touch $(CHECKS_DIR)/ir_drop/$(1).failed; fi
+endef
+
+ir_drop:
+	$(call checks_need_vcd,$(IR_VCD_DIR),cancel cancel_b)
+	$(call checks_ir_window,cancel)
+	$(call checks_ir_window,cancel_b)
+	@failed=""; for window in cancel cancel_b; do \
+	    if [ -e $(CHECKS_DIR)/ir_drop/$$window.failed ] || [ ! -s $(CHECKS_DIR)/ir_drop/$$window.log ]; then \
+	    failed="$$failed $$window"; fi; done; \
+	    if [ -n "$$failed" ]; then echo "ir_drop: FAIL in$$failed"; exit 1; fi; \
+	    echo "ir_drop: PASS in cancel and cancel_b"
 
 # The workload at a hundred times its rate stands for a load the grid cannot carry
-bad_ir_drop: $(IR_VCD_DIR)/cancel.vcd $(IR_VCD_DIR)/cancel_b.vcd
+bad_ir_drop:
+	$(call checks_need_vcd,$(IR_VCD_DIR),cancel cancel_b)
 	python3 scripts/make_bad_inputs.py ir_drop tests/cases/bad_ir_drop --source $(IR_VCD_DIR)
 	$(call checks_expect_fail,ir_drop,IR_VCD_DIR=tests/cases/bad_ir_drop CHECKS_DIR=$(CHECKS_DIR)/bad_ir_drop/run,^ir_drop: FAIL)
 

@@ -8,6 +8,7 @@ foreach name {ODB SPEF SDC VCD_DIR SCOPE IDLE_MAX_PCT CAPTURE_MAX_PCT MIN_ANNOTA
 }
 
 # Read the typical corner, at which sign-off reports power
+source [file join [file dirname [info script]] activity.tcl]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set liberty_files [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -40,21 +41,7 @@ read_spef $::env(SPEF)
 foreach window $windows {
     puts "power_ratios: reading $window activity"
     read_vcd -scope $::env(SCOPE) $::env(VCD_DIR)/$window.vcd
-    tee -variable annotation -quiet {report_activity_annotation}
-    set annotated 0
-    set unannotated 0
-    foreach line [split $annotation "\n"] {
-        if {[regexp {^\s*unannotated\s+(\d+)} $line -> count]} {
-            set unannotated $count
-        } elseif {[regexp {^\s*vcd\s+(\d+)} $line -> count]} {
-            set annotated $count
-        }
-    }
-    if {$annotated == 0} {
-        puts "power_ratios: FAIL no pin of the design is in $window.vcd under $::env(SCOPE)"
-        exit 1
-    }
-    set share [expr {100.0 * $annotated / ($annotated + $unannotated)}]
+    lassign [annotated_pins power_ratios $window.vcd $::env(SCOPE)] annotated share
     puts [format "power_ratios: %s activity on %d pins, %.1f%% of the design" \
         $window $annotated $share]
     if {$share < $::env(MIN_ANNOTATED_PCT)} {
