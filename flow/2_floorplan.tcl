@@ -51,19 +51,14 @@ foreach inst [$block getInsts] {
 puts [format "Floorplan: cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 
 # Size the core
-# The core less the keep-out holds cells and macros at the target utilization.
+# The core fills the die inside the pad ring: seal ring room, bond pad, pad cell
+# and the pad-to-core gap.
 set keepout_area [expr {$keepout_size * $keepout_size}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization + $keepout_area}]
-set core_side [expr {sqrt($core_area)}]
-set core_width [snap_up $core_side $site_width]
-set core_height [snap_up $core_side $row_height]
-
-# Size the die
-# From the die edge inwards: seal ring room, bond pad, pad cell, pad-to-core gap.
 set ring_depth [expr {$sealring_room + $bondpad_size + $pad_depth + $pad_to_core}]
 set core_x [snap_up $ring_depth $site_width]
 set core_y [snap_up $ring_depth $row_height]
-set die_side [snap_up [expr {max(2 * $core_x + $core_width, 2 * $core_y + $core_height)}] 1.0]
+set core_width [expr {floor(($die_side - 2 * $core_x) / $site_width + 1e-9) * $site_width}]
+set core_height [expr {floor(($die_side - 2 * $core_y) / $row_height + 1e-9) * $row_height}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_side $die_side] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]

@@ -45,12 +45,13 @@ repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 
 # Repair slew, capacitance and fanout
-# scan_en is held low in the functional constraints, and the resizer skips a
-# constant net, so the case is lifted while the scan enable tree is buffered.
-unset_case_analysis [get_ports scan_en]
+# scan_en and test_mode are held low in the functional constraints, and the
+# resizer skips a constant net, so the cases are lifted while their trees are
+# buffered.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair setup
 # Fanout trees of minimum buffers take up to 7 ns on the job list and register

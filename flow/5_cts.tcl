@@ -108,7 +108,7 @@ foreach net $tapped_nets {
     }
     set count [llength $pins]
     set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [get_pins $pins] -location $location \
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [sta_pins $pins] -location $location \
         -buffer_name sram_clock_tap_$split_count -net_name sram_clock_tap_$split_count
     incr split_count
 }
@@ -133,9 +133,55 @@ proc load_groups {loads} {
     return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
 }
 
+# Find the clock network
+# Nets are followed from the clock pads through buffers, inverters, clock
+# gates and the test clock muxes, whatever signal type the netlist gave them.
+proc clock_network {block} {
+    set pending {}
+    foreach port {clk fe_clk spi_sck} {
+        set pad [$block findInst u_pad_$port.u_cell]
+        if {$pad eq "NULL"} {
+            error "no $port pad cell u_pad_$port.u_cell"
+        }
+        lappend pending [[$pad findITerm p2c] getNet]
+    }
+    set found [dict create]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $found [$net getName]]} {
+            continue
+        }
+        dict set found [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            set pin_name [[$iterm getMTerm] getName]
+            if {[string match *lgcp* $master_name]} {
+                set through [expr {$pin_name eq "CLK"}]
+            } elseif {[string match sg13g2_mux2* $master_name]} {
+                set through [expr {$pin_name ne "S"}]
+            } else {
+                set through [regexp {^sg13g2_(buf|inv)_} $master_name]
+            }
+            if {!$through} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
 set split_buffers 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+foreach net [clock_network $block] {
+    if {[$net isSpecial]} {
         continue
     }
     set driver [$net getFirstOutput]
@@ -172,13 +218,51 @@ foreach net [$block getNets] {
         set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
         insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \
-            -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
+            -load_pins [sta_pins [lmap load $group {lindex $load 0}]] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name clock_split_$split_buffers -net_name clock_split_$split_buffers
         incr split_buffers
     }
 }
 puts "Split clock nets with $split_buffers buffers"
+
+# Tap falling-edge registers high in their branch
+# A falling-edge register sees the clock pad's falling delay, about 1 ns more
+# than its rising one with the board's 1 ns edge, and then its own inverter.
+# Its inverter is fed from the top buffer of its gated branch instead of a
+# leaf, which takes four tree levels off its arrival.
+set raised 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match *lgcp* [$master getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    set inverter_output [[$clock_pin getNet] getFirstOutput]
+    if {$inverter_output eq "NULL" || ![string match sg13g2_inv* [[[$inverter_output getInst] getMaster] getName]]} {
+        continue
+    }
+    set inverter_input [[$inverter_output getInst] findITerm A]
+    set net [$inverter_input getNet]
+    set top $net
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set top $net
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$top ne [$inverter_input getNet]} {
+        $inverter_input disconnect
+        $inverter_input connect $top
+        incr raised
+        puts "Raised the clock inverter of [$inst getName] to [$top getName]"
+    }
+}
 
 # Time with the built tree
 set sdc_file constraints/sheetra_func.sdc
@@ -188,7 +272,7 @@ detailed_placement
 estimate_parasitics -placement
 
 proc late_arrival {pin_name corner} {
-    set vertex [lindex [[get_pins $pin_name] vertices] 0]
+    set vertex [lindex [[sta_pins $pin_name] vertices] 0]
     set latest ""
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
@@ -247,7 +331,12 @@ proc mean_arrival {pins} {
 }
 
 # Registers that a clock pin feeds, through buffers and gates but not inverters
-proc clock_sinks {iterm} {
+# Registers behind one inverter are returned in the variable named by falling.
+proc clock_sinks {iterm {falling_name ""}} {
+    if {$falling_name ne ""} {
+        upvar $falling_name falling
+        set falling {}
+    }
     set sinks {}
     set pending [list [$iterm getNet]]
     while {[llength $pending]} {
@@ -262,7 +351,15 @@ proc clock_sinks {iterm} {
                 if {[[$load getMTerm] getName] eq "CLK" && ![$master isBlock]} {
                     lappend sinks [$inst getName]/CLK
                 }
-            } elseif {![string match sg13g2_inv* [$master getName]] && ![$master isBlock]} {
+            } elseif {[string match sg13g2_inv* [$master getName]]} {
+                if {$falling_name ne ""} {
+                    foreach flop [[[$inst findITerm Y] getNet] getITerms] {
+                        if {[[$flop getMTerm] getName] eq "CLK"} {
+                            lappend falling [[$flop getInst] getName]/CLK
+                        }
+                    }
+                }
+            } elseif {![$master isBlock]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend pending [$output getNet]
@@ -278,19 +375,28 @@ proc clock_sinks {iterm} {
 # Buffers are added ahead of the pin one at a time and the arrival is read
 # again after each, so the registers land within 0.15 ns below the target.
 set clock_delay_count 0
-proc delay_clock_pin {pin_name sinks target} {
+proc branch_centre {sinks falling} {
+    set rising_mean [mean_arrival $sinks]
+    if {[llength $falling] == 0} {
+        return $rising_mean
+    }
+    set half_period [expr {[get_property [get_clocks clk] period] / 2}]
+    return [expr {($rising_mean + [mean_arrival $falling] - $half_period) / 2}]
+}
+
+proc delay_clock_pin {pin_name sinks target {falling {}}} {
     set iterm [[ord::get_db_block] findITerm $pin_name]
     set box [$iterm getBBox]
     set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
     set added 0
-    while {[mean_arrival $sinks] < $target - 0.15 && $added < 16} {
-        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pin_name] -location $location \
+    while {[branch_centre $sinks $falling] < $target - 0.15 && $added < 16} {
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [sta_pins $pin_name] -location $location \
             -buffer_name clock_delay_$::clock_delay_count -net_name clock_delay_$::clock_delay_count
         estimate_parasitics -placement
         incr ::clock_delay_count
         incr added
     }
-    return [list $added [mean_arrival $sinks]]
+    return [list $added [branch_centre $sinks $falling]]
 }
 
 # Measure the mean register arrival of clk in test mode
@@ -319,9 +425,10 @@ puts [format "Clock mean arrival %.3f ns over %d registers" $clock_mean [llength
 foreach entry $test_mux_pins {
     set iterm [lindex $entry 0]
     set pin_name [[$iterm getInst] getName]/A1
-    set sinks [clock_sinks [[$iterm getInst] findITerm X]]
-    lassign [delay_clock_pin $pin_name $sinks $clock_mean] added arrival
-    puts [format "Test clock %s: %d delay buffers, register arrival %.3f ns" $pin_name $added $arrival]
+    set sinks [clock_sinks [[$iterm getInst] findITerm X] falling]
+    lassign [delay_clock_pin $pin_name $sinks $clock_mean $falling] added arrival
+    puts [format "Test clock %s: %d delay buffers, register arrival %.3f ns centred over %d rising and %d falling registers" \
+        $pin_name $added $arrival [llength $sinks] [llength $falling]]
 }
 
 # Delay the status registers to the mean
@@ -411,37 +518,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set register_mean [expr {[tcl::mathop::+ {*}[dict values $register_arrivals]] / [dict size $register_arrivals]}]
-    set clock_mean [expr {[tcl::mathop::+ {*}$clock_arrivals] / [llength $clock_arrivals]}]
-    set lead [expr {$register_mean - $clock_mean}]
+    set sram_clock_mean [expr {[tcl::mathop::+ {*}$clock_arrivals] / [llength $clock_arrivals]}]
+    set lead [expr {$register_mean - $sram_clock_mean}]
     lappend leads $lead
     puts [format "SRAM clock lead %.3f ns at %s (%d input registers)" $lead [$inst getName] [dict size $register_arrivals]]
-}
-
-# Measure SRAM pin slack
-# Hold is read at every SRAM input, and setup at every register that takes
-# read data straight from an SRAM output.
-set sram_hold {}
-set read_setup {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $sram_masters} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        if {[$iterm isInputSignal]} {
-            lappend sram_hold [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
-        } elseif {[string match *_DOUT* [[$iterm getMTerm] getName]]} {
-            foreach load [$net getITerms] {
-                if {[[[$load getInst] getMaster] isSequential]} {
-                    set pin [[$load getInst] getName]/[[$load getMTerm] getName]
-                    lappend read_setup [get_property [get_pins $pin] slack_max]
-                }
-            }
-        }
-    }
 }
 
 if {[llength $leads] == 0} {
@@ -449,13 +529,12 @@ if {[llength $leads] == 0} {
 }
 
 # Report figures
-set figures [concat [slack_figures] [list \
+set figures [concat [slack_figures] [sram_pin_figures] [list \
     sram_clock_lead_min_ns [tcl::mathfunc::min {*}$leads] \
     sram_clock_lead_max_ns [tcl::mathfunc::max {*}$leads] \
-    sram_input_hold_ns [tcl::mathfunc::min {*}$sram_hold] \
-    sram_read_setup_ns [tcl::mathfunc::min {*}$read_setup] \
     clock_mean_ns $clock_mean \
     clock_split_buffers $split_buffers \
+    raised_clock_inverters $raised \
     clock_delay_buffers $clock_delay_count \
     chained_rebuffers [llength $chained]] [cell_figures]]
 write_figures $report_dir/5_cts.txt $figures

@@ -159,7 +159,9 @@ if {$overflow > 0} {
 # left the incremental router congested.
 estimate_parasitics -global_routing
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.05
 enter_test_view 0
 repair_timing -setup -setup_margin 0.05

@@ -61,33 +61,6 @@ write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_*} $flow_dir/final_pg.
 # Extract each corner
 extract_corners $flow_dir/final
 
-# Measure SRAM pin slack
-# Hold is read at every SRAM input, and setup at every register that takes
-# read data straight from an SRAM output.
-set sram_hold {}
-set read_setup {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $sram_masters} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        if {[$iterm isInputSignal]} {
-            lappend sram_hold [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
-        } elseif {[string match *_DOUT* [[$iterm getMTerm] getName]]} {
-            foreach load [$net getITerms] {
-                if {[[[$load getInst] getMaster] isSequential]} {
-                    set pin [[$load getInst] getName]/[[$load getMTerm] getName]
-                    lappend read_setup [get_property [get_pins $pin] slack_max]
-                }
-            }
-        }
-    }
-}
-
 # Report figures
 set fill_cells 0
 foreach inst [$block getInsts] {
@@ -95,9 +68,7 @@ foreach inst [$block getInsts] {
         incr fill_cells
     }
 }
-set figures [concat [slack_figures] [list \
-    sram_input_hold_ns [tcl::mathfunc::min {*}$sram_hold] \
-    sram_read_setup_ns [tcl::mathfunc::min {*}$read_setup] \
+set figures [concat [slack_figures] [sram_pin_figures] [list \
     drc_markers $drc_count \
     antenna_violations $antenna_count \
     unrouted_nets [llength $unrouted] \

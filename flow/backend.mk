@@ -1,6 +1,6 @@
 # Back-end stages
 
-.PHONY: cts global-route route finish gds views eco
+.PHONY: cts global-route route finish gds eco
 
 cts: $(FLOW_DIR)/5_cts.odb
 global-route: $(FLOW_DIR)/6_global_route.odb
@@ -9,7 +9,6 @@ finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 eco: $(FLOW_DIR)/eco.gds
 
-HANDOFF_DIR := build/handoff
 BACKEND_COMMON := flow/timing.tcl flow/settings.tcl $(SDC_FILES)
 
 # Layout views for streaming
@@ -24,8 +23,8 @@ $(eval $(call hash_rule,6_global_route,$(FLOW_DIR)/5_cts.odb flow/6_global_route
 $(eval $(call hash_rule,7_detail_route,$(FLOW_DIR)/6_global_route.odb flow/7_detail_route.tcl $(BACKEND_COMMON)))
 $(eval $(call hash_rule,8_finish,$(FLOW_DIR)/7_detail_route.odb flow/8_finish.tcl $(BACKEND_COMMON)))
 $(eval $(call hash_rule,9_gds,$(FLOW_DIR)/final.def flow/9_gds.py flow/fill.py))
-$(eval $(call hash_rule,views,$(FLOW_DIR)/eco.odb flow/views.tcl $(BACKEND_COMMON)))
-$(eval $(call hash_rule,eco,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef flow/eco.tcl $(BACKEND_COMMON)))
+$(eval $(call hash_rule,eco1,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef flow/eco.tcl $(BACKEND_COMMON)))
+$(eval $(call hash_rule,eco,$(FLOW_DIR)/eco1.odb $(FLOW_DIR)/eco1_slow.spef $(FLOW_DIR)/eco1_fast.spef flow/eco.tcl $(BACKEND_COMMON)))
 $(eval $(call hash_rule,eco_gds,$(FLOW_DIR)/eco.def flow/9_gds.py flow/fill.py))
 
 # Clock tree and post-tree repair
@@ -70,37 +69,18 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_gds.hash
 		{ tail -20 $(LOG_DIR)/9_fill.log; exit 1; }
 	@grep "^fill: density\|^fill: window" $(LOG_DIR)/9_fill.log
 
-# Hand-off views
-# Each corner and mode is written in a session of its own.
-VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/sheetra_chip_$(corner).lib) \
-	$(HANDOFF_DIR)/sheetra_chip.lef $(HANDOFF_DIR)/sheetra_chip.v $(HANDOFF_DIR)/sheetra_chip.gds \
-	$(foreach mode,func shift capture,$(HANDOFF_DIR)/sheetra_$(mode).sdc)
+# Timing ECO on the routed database, in two rounds, with its own stream
+$(FLOW_DIR)/eco1.odb: $(FLOW_DIR)/eco1.hash
+	@echo "ECO, first round"
+	ECO_INPUT=final ECO_OUTPUT=eco1 $(call RUN,eco1) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco1.log 2>&1 || \
+		{ tail -20 $(LOG_DIR)/eco1.log; exit 1; }
+	@grep "^ECO:" $(LOG_DIR)/eco1.log
 
-views: $(VIEW_FILES)
+$(FLOW_DIR)/eco1_slow.spef $(FLOW_DIR)/eco1_fast.spef: $(FLOW_DIR)/eco1.odb
 
-$(HANDOFF_DIR)/sheetra_chip_%.lib: $(FLOW_DIR)/views.hash
-	@mkdir -p $(HANDOFF_DIR)
-	VIEW_CORNER=$(firstword $(subst _, ,$*)) $(call RUN,views_$*) $(OPENROAD) flow/views.tcl \
-		> $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
-	@grep "^Views:" $(LOG_DIR)/views_$*.log
-
-$(HANDOFF_DIR)/sheetra_chip.lef $(HANDOFF_DIR)/sheetra_chip.v $(HANDOFF_DIR)/sheetra_func.sdc: \
-	$(HANDOFF_DIR)/sheetra_chip_typ_1p20V_25C.lib
-
-$(HANDOFF_DIR)/sheetra_shift.sdc $(HANDOFF_DIR)/sheetra_capture.sdc: $(HANDOFF_DIR)/sheetra_%.sdc: $(FLOW_DIR)/views.hash
-	@mkdir -p $(HANDOFF_DIR)
-	VIEW_CORNER=typ VIEW_MODE=$* $(call RUN,views_$*) $(OPENROAD) flow/views.tcl \
-		> $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
-
-$(HANDOFF_DIR)/sheetra_chip.gds: $(FLOW_DIR)/eco.gds
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
-# Timing ECO on the routed database, with its own stream
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
-	@echo "ECO"
-	$(call RUN,eco) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || \
+	@echo "ECO, second round"
+	ECO_INPUT=eco1 ECO_OUTPUT=eco $(call RUN,eco) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || \
 		{ tail -20 $(LOG_DIR)/eco.log; exit 1; }
 	@grep "^ECO:" $(LOG_DIR)/eco.log
 

@@ -62,6 +62,44 @@ set flops [concat $falling $rising]
 set flop_count [llength $flops]
 puts "Scan: $flop_count scan flops, [llength $falling] on the falling edge"
 
+# Count the clock gates above each flop
+# The chain ends are port registers, which sign-off holds to the mean clock
+# arrival. Flops behind the usual number of clock gates arrive near the mean,
+# while deeper ones, such as the canceller's, arrive up to 1.4 ns later.
+proc gate_depth {inst} {
+    set depth 0
+    set net [[$inst findITerm CLK] getNet]
+    for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set master [[$driver getInst] getMaster]
+        if {[$master getType] eq "PAD" || [string match sg13g2_IOPad* [$master getName]]} break
+        if {[string match *lgcp* [$master getName]]} {
+            incr depth
+            set net [[[$driver getInst] findITerm CLK] getNet]
+        } else {
+            set input {}
+            foreach iterm [[$driver getInst] getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    set input $iterm
+                    break
+                }
+            }
+            if {$input eq ""} break
+            set net [$input getNet]
+        }
+    }
+    return $depth
+}
+set depth_count [dict create]
+foreach entry $rising {
+    set depth [gate_depth [lindex $entry 0]]
+    dict set flop_depth [[lindex $entry 0] getName] $depth
+    dict incr depth_count $depth
+}
+set usual_depth [lindex [lsort -stride 2 -index 1 -integer -decreasing $depth_count] 0]
+puts "Scan: clock gate depths [lsort -stride 2 -index 0 -integer $depth_count], ends taken at depth $usual_depth"
+
 # Split into columns
 # Chain order follows the scan pads from west to east, and each chain takes an
 # equal share of the flops sorted by x.
@@ -113,6 +151,29 @@ foreach column $chains {
         }
     }
     set path [concat $head $tail]
+
+    # Take the ends at the usual gate depth
+    # A falling-edge head stays, since it must shift first.
+    set usual {}
+    for {set k 0} {$k < [llength $path]} {incr k} {
+        set name [[lindex $path $k 0] getName]
+        if {[dict exists $flop_depth $name] && [dict get $flop_depth $name] == $usual_depth &&
+            ![regexp $sync_first_stage_pattern $name]} {
+            lappend usual $k
+        }
+    }
+    if {[llength $usual] < 2} {
+        error "scan: a chain has fewer than two flops at clock gate depth $usual_depth"
+    }
+    set last [lindex $usual end]
+    set tail_flop [lindex $path $last]
+    set path [lreplace $path $last $last]
+    if {[llength $head] == 0} {
+        set first [lindex $usual 0]
+        set head_flop [lindex $path $first]
+        set path [concat [list $head_flop] [lreplace $path $first $first]]
+    }
+    lappend path $tail_flop
 
     # Keep a synchronizer first stage off the end
     set end [expr {[llength $path] - 1}]

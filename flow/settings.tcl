@@ -64,8 +64,10 @@ set kept_units {
 }
 
 # Floorplan
-# Utilization is standard-cell area plus macro area over the core area less the
-# keep-out, the specification's 53%.
+# The die is the outline fixed at RTL freeze. Utilization is standard-cell area
+# plus macro area over the core area less the keep-out, and must stay within a
+# point of the specification's 53%.
+set die_side 2805.0
 set target_utilization 0.53
 set keepout_size 300.0
 set site_width 0.48
@@ -141,6 +143,8 @@ set tm2_strap_offset 20.0
 set m5_strap_width 2.0
 set m5_strap_pitch 25.0
 set m5_strap_offset 6.0
+set rail_dead_end_limit 20.0
+set tm1_strap_clearance 5.0
 set tm2_wide_line 5.0
 set tm2_wide_spacing 5.0
 set tm2_parallel_run 50.0
@@ -152,17 +156,20 @@ set scan_balance_limit 4
 set sync_first_stage_pattern {[./]stage1($|[$\\])}
 
 # Parasitic estimates
-# Per-micron layer figures of the OpenROAD platform, which it correlated against
-# extraction on its reference designs.
+# Fitted net by net against the extraction of a routed database of this design
+# at the slow corner (run record "RC calibration"). Metal1 carries no signal
+# wires, so it keeps the kit's 0.135 ohm per square, which the grid analysis
+# reads from the same layer figures. Cuts take 13.6 ohm against the LEF's 20.
 set layer_rc {
-    Metal1 8.54576e-03 1e-10
-    Metal2 2.53519e-03 1.69121e-04
-    Metal3 1.54329e-03 1.82832e-04
-    Metal4 6.31424e-04 1.66454e-04
-    Metal5 6.84051e-04 8.57431e-05
+    Metal1 8.4375e-04 1e-10
+    Metal2 6.37694e-04 1.25681e-04
+    Metal3 5.83001e-04 1.72644e-04
+    Metal4 6.10005e-04 1.83811e-04
+    Metal5 5.40370e-04 1.90665e-04
 }
-set signal_wire_rc {2.07259e-03 1.73072e-04}
-set clock_wire_rc {2.48603e-03 1.44812e-04}
+set via_rc {Via1 0.01356 Via2 0.01356 Via3 0.01356 Via4 0.01356}
+set signal_wire_rc {1.8639e-03 1.8630e-04}
+set clock_wire_rc {2.2256e-03 1.5809e-04}
 
 # Placement
 # A local density of 62% leaves room in every bin for the repair buffers and the

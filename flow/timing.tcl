@@ -5,8 +5,27 @@ proc set_estimates {} {
     foreach {layer resistance capacitance} $::layer_rc {
         set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
     }
+    foreach {via resistance} $::via_rc {
+        set_layer_rc -via $via -resistance $resistance
+    }
     set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
     set_wire_rc -clock -resistance [lindex $::clock_wire_rc 0] -capacitance [lindex $::clock_wire_rc 1]
+}
+
+# Look up STA pins one name at a time
+# Flat names carry escaped brackets (count\[3\]), which get_pins matches only
+# when given one name, not a list of them. A name that matches nothing stops
+# the stage.
+proc sta_pins {names} {
+    set pins {}
+    foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            error "no single pin named $name"
+        }
+        lappend pins $pin
+    }
+    return $pins
 }
 
 # Read an SDC and fail on any name that matches nothing
@@ -75,6 +94,37 @@ proc slack_figures {} {
         hold_wns_ns [sta::time_sta_ui [sta::worst_slack_scene $fast min]] \
         hold_tns_ns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $fast min]] \
         hold_wns_slow_ns [sta::time_sta_ui [sta::worst_slack_scene $slow min]]]
+}
+
+# Worst SRAM pin slack
+# Hold is read at every SRAM input, and setup at every register that takes
+# read data straight from an SRAM output.
+proc sram_pin_figures {} {
+    set sram_hold {}
+    set read_setup {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::sram_masters} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                lappend sram_hold [get_property [sta_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+            } elseif {[string match *_DOUT* [[$iterm getMTerm] getName]]} {
+                foreach load [$net getITerms] {
+                    if {[[[$load getInst] getMaster] isSequential]} {
+                        set pin [[$load getInst] getName]/[[$load getMTerm] getName]
+                        lappend read_setup [get_property [sta_pins $pin] slack_max]
+                    }
+                }
+            }
+        }
+    }
+    return [list sram_input_hold_ns [tcl::mathfunc::min {*}$sram_hold] \
+        sram_read_setup_ns [tcl::mathfunc::min {*}$read_setup]]
 }
 
 # Cell count and area without fill
