@@ -113,9 +113,9 @@ Second review
      - bench ``resets``
    * - SR-3
      - medium
-     - the second-best peak is undefined; a satellite between two search phases fills     s both fields, and one at phase 0 is searched twice at ``LANES`` = 8
-     - second-best is the highest power more than 4 amples from the best phase; a candidate       ` within 4 samples may only replace the best
-     - model self-test, bench `jobs`` and ``workload``
+     - the second-best peak is undefined; a satellite between two search phases fills both fields, and one at phase 0 is searched twice at ``LANES`` = 8
+     - second-best is the highest power more than 4 samples from the best phase; a candidate within 4 samples may only replace the best
+     - model self-test, bench ``jobs`` and ``workload``
    * - SR-4
      - high
      - the SPI domain's reset synchronizer cannot advance without ``spi_sck``, so the first two bits of the first frame are lost
@@ -139,5 +139,73 @@ results with the model. It has not been through a review of its own yet.
 The clock tree gained buffer chains ahead of the ``irq``, ``busy`` and ``fe_en``
 registers and on the ``clk`` legs of the test clock muxes, which are now tapped
 at the root, and the ``scan_out`` pins are gated by ``test_mode`` (see the
-specification, Clock tree and Port timing). These change the clock and test
-structure of the plan and have not been through a review of their own yet.
+specification, Clock tree and Port timing). These changes went through the
+clock and test review below.
+
+Clock and test review
+---------------------
+
+The test clock muxes and their delay legs, the delay legs of the status
+registers, the ``scan_out`` gating and chain order, the clock-net splitting and
+the SRAM clock taps, and the constraints of the three modes were reviewed by
+working cases on the routed database of the second back-end pass: each mode at
+each corner with OpenSTA and the flow's libraries, and mode changes in an RTL
+simulation of the clock and reset unit. The reviewer took no part in these
+structures. Thirteen further cases came out clean, among them the mux legs
+against the mean at every corner, hold across the muxed-domain boundary, the
+former crossing paths at 8.333 ns, ``scan_out`` in every mode and shift through
+the falling-edge head.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - CR-1
+     - medium
+     - the clock-net split passed its load pins to ``get_pins`` as one list, in which names with brackets (``sweep_count\[2\]``) match nothing, so the loads stayed on their net: 483 ps of clock slew below ``sweep_count`` and two lane ``e7`` buffers with 16 loads, while the stage counted 61 buffers for 24 real ones
+     - every pin is looked up on its own and a name that matches nothing stops the stage, and the tree nets are found by following the clock from the pads
+     - sign-off ``clocks`` slew and ``electrical`` fanout, third back-end pass
+   * - CR-2
+     - medium
+     - chains ordered by location began and ended in the canceller, whose registers clock 0.64 to 1.36 ns after the mean (``dither[29]`` and ``next_q[9]`` over the port-skew bar in func and capture)
+     - chain ends are taken among the registers behind the usual number of clock gates
+     - sign-off ``clocks`` port skew in every mode, third back-end pass
+   * - CR-3
+     - low
+     - the falling-edge ``spi_miso`` register at the head of chain 1 adds a 2.3 mm scan hop, and its half-cycle path in capture had 0.62 ns of slack
+     - none, the edge order needs it first and the path meets timing
+     - sign-off capture setup
+   * - CR-4
+     - low
+     - the delay legs of ``irq``, ``busy`` and ``fe_en`` serve no tester strobe and leave 13 other registers of their short branch about 1.4 ns before the mean
+     - kept, because the specification clocks every register that launches at a pin at the mean arrival, and the legs still meet the 12 ns settling limit with over 3 ns to spare
+     - sign-off ``timing`` on the status outputs and fast-corner hold
+   * - CR-5
+     - low
+     - ``rst_n`` held at 1 by case analysis in test hides a removal miss of 1.09 ns at the fast corner if ``rst_n`` changes within 1.2 ns after a ``clk`` edge
+     - the tester holds ``rst_n`` high through shift and capture and changes it only while ``clk`` is stopped (specification, Test mode, and the integration notes)
+     - tester rule, no run
+   * - CR-6
+     - low
+     - entering test mode with the clocks running cuts a 0.6 ns runt pulse on the front-end clock, and leaving it with ``rst_n`` high hands the core reset to scan-loaded synchronizer state
+     - ``test_mode`` changes only with ``rst_n`` low and the clocks stopped, and ``rst_n`` stays low for the minimum reset length after it falls
+     - tester rule, no testbench run yet
+   * - CR-7
+     - low
+     - ``fe_en`` reaches its pad 8.84 ns after the ``clk`` pad edge at the slow corner, after the 8.333 ns capture cycle, yet only ``scan_out`` and ``spi_miso`` were named as unstrobed in capture
+     - the tester strobes ``irq``, ``busy`` and ``fe_en`` in shift cycles only (specification, Port timing)
+     - tester rule, no run
+   * - CR-8
+     - low
+     - the results SRAM's clock leads its input registers by 0.48 ns at the slow corner, below the specification's 0.6 to 0.8 ns, and every lead falls to 0.19 to 0.35 ns at the fast corner
+     - none, SRAM input hold is met at every corner; the specification gives the measured range
+     - sign-off fast-corner hold on every SRAM input, tree-stage figures ``sram_clock_lead_min_ns`` and ``sram_input_hold_ns``
+   * - CR-9
+     - low
+     - the tree stage reported the last SRAM's clock mean as ``clock_mean_ns`` and 61 split buffers for 24
+     - the SRAM figure has a name of its own and the split count comes from buffers actually inserted; the chain-tail comment in the scan stitch script is still wrong for a tail with a reset
+     - tree-stage report, third back-end pass

@@ -1,50 +1,522 @@
 Integration notes
 =================
 
-Sheetra-SBP is delivered as a complete chip: the pad ring, seal ring and fill are
-part of the GDS, and the 64 pads sit at the package's bond positions. This page
-is for the package and board teams and for anyone who builds the views again.
-
-Hand-off views
---------------
-
-``make views`` builds every view from a clean checkout into ``build/handoff/``.
-
-=============================== ===============================================
-view                            content
-=============================== ===============================================
-``sheetra_chip.gds``            final layout with seal ring and fill
-``sheetra_chip.v``              final netlist, with scan chains and clock tree
-``sheetra_chip.lef``            abstract of the die
-``sheetra_chip_<corner>.lib``   timing model of the chip at each corner
-``sheetra_chip_<corner>.spef``  extracted parasitics at each corner
-``sheetra_<mode>.sdc``          constraints of each mode
-``pinout.rst``                  slot, side and signal of every pad
-``power.rpt``                   power of the workload's windows
-=============================== ===============================================
+Sheetra-SBP is a snapshot GNSS baseband processor in IHP SG13G2. It records a
+4 ms burst of 2-bit I/Q samples from an RF front end, searches it for GPS
+satellites with a 120 MHz core, removes the strong ones and searches again, and
+reports to a host over a mode 0 SPI link. It is delivered as a complete chip:
+the pad ring, seal ring and fill are part of the GDS, and the 64 pad slots of
+the ring sit at the bond positions of the previous tracker's 64-pin package.
+The pinout document gives the die size, the slot of every pad and its bond pad
+centre. These notes are for the package and board teams and for anyone who
+builds the views again. The chip is not yet signed off, and the open items are
+listed at the end.
 
 Supplies
 --------
 
-The core runs from a 1.2 V supply (1.08 V at the slow corner) on six VDD and six
-VSS pads, and the I/O ring from 3.3 V on one IOVDD and IOVSS pair per side. Only
-the six core pairs feed the core grid, so every core supply pad must be bonded.
+The core runs from a 1.2 V supply on six VDD and six VSS pads, and the I/O ring
+from 3.3 V on one IOVDD and IOVSS pair per side. The timing corners of the flow
+take the core at 1.08 V (slow, 125 C) and 1.32 V (fast, -40 C), and the I/O ring
+at 3.0 V and 3.6 V in the same corners.
 
-Board timing
-------------
+.. list-table::
+   :header-rows: 1
 
-The pin timing is given in the interface specification (Pin timing). Outputs are
-16 mA pads. The sign-off timing assumes a board load of 2 pF on each output, the most
-that the pad's slow-corner Liberty accepts, and a 1.0 ns edge on each input.
+   * - supply
+     - nominal
+     - pads
+     - slots
+   * - VDD (core)
+     - 1.2 V
+     - 6
+     - west 2 and 12, east 2 and 12, south 11, north 4
+   * - VSS (core)
+     - 0 V
+     - 6
+     - west 3 and 13, east 3 and 13, south 12, north 5
+   * - IOVDD
+     - 3.3 V
+     - 4
+     - west 7, east 7, south 5, north 7
+   * - IOVSS
+     - 0 V
+     - 4
+     - west 8, east 8, south 6, north 8
 
-Test
-----
+Slots are counted as in the pinout document (Slot positions), which also gives
+the bond pad centre of each pad. The core ring on TopMetal1 and TopMetal2 is
+joined only to the twelve core supply pads. The signal pads and the fillers of
+the 20 unused slots carry the supplies along the ring by abutment and feed
+nothing into the core grid. Only the six core pairs feed the core grid, so
+every core supply pad must be bonded. The static IR check assumes all six
+pairs, and even with them the VSS rail is over its limit (see Open items). Each
+side has its own I/O supply pair beside its signal pads. The unused slots have
+no bond pad.
 
-With ``test_mode`` high, all registers run on ``clk``, resets come straight from
-``rst_n`` and the four scan chains shift at up to 20 MHz while ``scan_en`` is
-high. The tester must hold ``rst_n`` high through shift and capture, because
-reset paths are timed only in normal operation, and it must strobe ``scan_out``
-and ``spi_miso`` only in shift cycles. ``scan_out`` stays low while
-``test_mode`` is low. Every tester budget counts from the ``clk`` edge at the
-pad. The chain lengths and order are written with the netlist. MBIST is started
-over SPI and reports in STATUS.
+Supply current
+~~~~~~~~~~~~~~
+
+The figures below are those of the power report of the second-pass layout
+(power document, Results: ECO database of the second back-end pass, with its
+typical and slow parasitics and the workload testbench simulated on that
+netlist). They will be replaced by the figures of the final layout's power
+report.
+
+.. list-table:: Supply current in mA, second-pass layout, ECO database
+   :header-rows: 1
+
+   * - window
+     - core VDD, 1.20 V, typical
+     - core VDD, 1.08 V, slow
+     - I/O, typical
+   * - cancellation pass, group A
+     - 80.21
+     - 73.76
+     - 0.013
+   * - cancellation pass, group B
+     - 80.06
+     - 73.62
+     - 0.013
+   * - idle, host polling
+     - 1.77
+     - 1.67
+     - 0.013
+   * - capture only
+     - 2.26
+     - 2.10
+     - 0.013
+
+The board must supply about 80 mA on the core VDD at 1.20 V during a
+cancellation pass, the heaviest load of the chip, and under 2.3 mA between
+passes. Size the regulator for the pass, whose two group halves last about
+8 us together. The typical corner sets the budget, because the slow corner
+draws less. The static IR check scales the pass power by 1.25, which
+corresponds to 100 mA (same run).
+
+The I/O figure leaves out the current that the 16 mA output pads spend on the
+board's capacitance. With 2 pF on each output, the pads of the first-pass
+layout drew 1.26 mW, or about 0.4 mA at 3.3 V (power document, Supply
+current). No figure is given for peak or transient current, or for
+decoupling.
+
+Power-up and reset
+------------------
+
+Neither the specification nor the pinout document gives an order for the core
+and I/O supplies, and the design assumes none. The chip has no power-on reset.
+Every register takes its state from ``rst_n``, which asserts asynchronously in
+every domain, so whatever the logic does while one supply is up and the other
+is not is cleared when ``rst_n`` is released after both are up. The kit's I/O
+cell documentation was not read for a sequencing rule of the pad cells
+themselves.
+
+Hold ``rst_n`` low while the supplies ramp, and release it once both supplies
+are in range. The ``clk`` domain leaves reset only once ``clk`` runs, three
+cycles after ``rst_n`` rises. In normal operation ``rst_n`` may rise at any time
+relative to ``clk``, because it is released through the reset synchronizers.
+The minimum length of each reset and what follows it are given in the interface
+specification (Resets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - ``clk`` domain
+     - SPI domain
+     - ``fe_clk`` domain
+   * - ``rst_n`` low
+     - 100 ns
+     - runs 3 ``clk`` cycles after ``rst_n`` rises (two-flop synchronizer, then
+       the core reset flop)
+     - runs at once, but a frame already under way is ignored until
+       ``spi_cs_n`` is high
+     - reset until the next recording
+   * - CORE_RESET (CONTROL bit 2)
+     - 16 ``clk`` cycles (fixed)
+     - registers to their reset values, job list cleared
+     - runs, words that arrive are dropped and reads return zero
+     - reset
+   * - ``spi_cs_n`` high
+     - 100 ns
+     - runs
+     - bit counter and frame reset
+     - runs
+   * - outside a recording
+     - none
+     - runs
+     - runs
+     - reset, released on the second rising ``fe_clk`` edge after the
+       recording phase begins
+
+During any reset of the ``clk`` domain, ``busy``, ``irq`` and ``fe_en`` are low.
+``spi_miso`` is low while ``spi_cs_n`` is high, and ``scan_out`` is low while
+``test_mode`` is low. A word is accepted in the first cycle after a reset ends,
+so a frame that starts as ``spi_cs_n`` falls right after ``rst_n`` rises is
+received whole. In test mode ``rst_n`` follows stricter rules, given under
+Test and MBIST.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - use
+   * - ``clk``
+     - 8.333 ns (120 MHz)
+     - board
+     - all core registers
+   * - ``fe_clk``
+     - 244.38 ns (4.092 MHz), at most ``clk`` / 8
+     - RF front end
+     - samples ``fe_i`` and ``fe_q`` on its rising edge
+   * - ``spi_sck``
+     - 100 ns (10 MHz) or longer
+     - host
+     - SPI shift registers, idles low
+
+``fe_clk`` and ``spi_sck`` are asynchronous to ``clk``, and every crossing is a
+toggle handshake with a two-flop synchronizer. ``fe_clk`` needs to run only in
+the recording phase of a CAPTURE job, because its domain is held in reset
+outside it. ``fe_i`` and ``fe_q`` may change from 2 ns to 110 ns after the rising
+``fe_clk`` edge at the pad.
+
+The constraints give every input, clocks included, a 1.0 ns board edge. The
+input pad's Liberty accepts up to 3.5 ns, but a slower edge than 1.0 ns is not
+covered by the timing. Each clock is defined with equal high and low times, and
+all clocks carry 250 ps of setup and 50 ps of hold uncertainty. No duty cycle
+tolerance or jitter limit for the board's clock sources is given beyond that.
+
+With ``test_mode`` high, ``clk`` drives every register. The test clock muxes put
+the ``fe_clk`` and ``spi_sck`` registers on ``clk``, so the ``fe_clk`` and
+``spi_sck`` pins drive nothing then. The test constraints define ``clk`` as the
+only clock, at 50 ns in scan shift and 8.333 ns in capture.
+
+SPI timing
+----------
+
+The link runs in mode 0 only. ``spi_sck`` idles low, the chip samples
+``spi_mosi`` and ``spi_cs_n`` on the rising edge and launches ``spi_miso`` on
+the falling edge. A frame runs from ``spi_cs_n`` falling to ``spi_cs_n``
+rising. Bits are sent MSB first in 32-bit words, and word 0 is the command: bit
+31 is 1 for a write and 0 for a read, bits 30:8 are zeros and bits 7:0 hold the
+first register address ``A``. In a write frame each following word is written
+to ``A``, ``A+1`` and so on (modulo 256) when its 32nd bit is sampled. In a read
+frame word 1 is a turnaround word, and word ``n`` (2 or more) returns register
+``A+n-2``. A word cut short by ``spi_cs_n`` rising is discarded. The interface
+specification (SPI frame, Registers) gives the rest.
+
+Every figure counts from the ``spi_sck`` edge at the pad, with the board loads
+under Board loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - edge
+   * - ``spi_sck`` period
+     - at least 100 ns
+     -
+   * - ``spi_mosi`` and ``spi_cs_n`` change
+     - 0 to 40 ns after the edge, which leaves 10 ns before the sampling edge
+       at 10 MHz
+     - falling ``spi_sck``
+   * - ``spi_cs_n`` falling to the first rising ``spi_sck``
+     - at least 50 ns
+     -
+   * - ``spi_cs_n`` high between frames
+     - at least 100 ns
+     -
+   * - ``spi_miso`` valid
+     - 15 ns after the edge, which leaves the host 35 ns before its sampling
+       edge
+     - falling ``spi_sck``
+   * - ``spi_miso`` held
+     - until after the next falling edge
+     - falling ``spi_sck``
+
+The functional constraints set these as input delays of 40 ns (maximum) and
+0 ns (minimum) from the falling edge and an output delay of 35 ns on
+``spi_miso``. The rising edge of ``spi_cs_n`` is timed as recovery to
+``spi_sck``.
+
+Status outputs
+--------------
+
+``irq``, ``busy`` and ``fe_en`` are levels that the host samples asynchronously.
+Each is driven straight from a register on ``clk`` and changes at most once a
+cycle, without glitches. Each settles within 12 ns of the ``clk`` edge at the
+``clk`` pad, clock tree and pad included, in every mode. No minimum delay is
+given, so synchronize each of them on the host.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - high while
+     - rises
+     - falls
+     - in reset
+   * - ``irq``
+     - STATUS.DONE or STATUS.MBIST_DONE is set
+     - when the job list ends, normally or not, or MBIST finishes
+     - when you have cleared both flags (write 1 to STATUS bits 1 and 9)
+     - low
+   * - ``busy``
+     - the job list or MBIST runs (STATUS.BUSY)
+     - a few ``clk`` cycles after the START or MBIST_START word is received
+     - with DONE, at most 64 cycles after the last sweep of the list ends,
+       or when MBIST ends
+     - low
+   * - ``fe_en``
+     - a CAPTURE job needs samples
+     - at the start of the CAPTURE job, ahead of its settle time
+     - once the 16,384 samples are recorded, or on a watchdog expiry or ABORT
+     - low
+
+MBIST_FAIL does not hold ``irq`` high, so ``irq`` falls once MBIST_DONE is
+cleared even if MBIST_FAIL stays set.
+
+Test and MBIST
+--------------
+
+With ``test_mode`` high, all registers run on ``clk``, resets come straight
+from ``rst_n`` (the reset synchronizers and the ``spi_cs_n`` reset are
+bypassed) and every clock gate's test enable follows ``scan_en``. The four scan
+chains shift while ``scan_en`` is high and capture the functional paths while it
+is low. Every tester budget counts from the ``clk`` edge at the pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``rst_n``
+     - ``clk`` period
+     - inputs change
+     - strobe
+   * - shift
+     - 1
+     - 1
+     - 1
+     - 50 ns (20 MHz)
+     - within 10 ns after the edge
+     - ``scan_out`` and ``spi_miso`` from 40 ns after the edge to the next
+       edge, ``irq``, ``busy`` and ``fe_en`` from 12 ns
+   * - capture
+     - 1
+     - 0
+     - 1
+     - 8.333 ns
+     - within 0.833 ns after the edge
+     - none
+
+``scan_en`` changes in shift cycles only and stays low through the capture
+pulses. The test constraints take ``clk`` with equal high and low times in both
+modes, and the falling-edge ``spi_miso`` register relies on that.
+
+The tester must hold ``rst_n`` high through shift and capture and change it only
+while ``clk`` is stopped. Reset paths are timed only in normal operation, and
+the bypassed reset would miss removal by about 1 ns at the fast corner if
+``rst_n`` moved within 1.2 ns after a ``clk`` edge (specification, Test mode).
+
+Strobe ``scan_out`` and ``spi_miso`` only in shift cycles. The chain tails are
+unloaded in the shift that follows a capture pulse, and the falling-edge
+``spi_miso`` launch and its 16 mA pad leave no window at 120 MHz. Do not strobe
+``irq``, ``busy`` and ``fe_en`` in capture either (specification, Port
+timing). ``fe_en`` reaches its pad 8.84 ns after the ``clk`` pad edge at the
+slow corner, which is later than the 8.333 ns capture cycle (design review,
+Clock and test review, CR-7, on the routed database of the second back-end
+pass).
+
+Entering and leaving test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Change ``test_mode`` only while ``rst_n`` is low and the clocks are stopped,
+and after ``test_mode`` falls hold ``rst_n`` low for at least the 100 ns minimum
+reset length. Entering test mode with the clocks running can cut a runt pulse
+on the front-end clock at its test clock mux. Leaving it with ``rst_n`` high
+hands the core reset to whatever state the last scan pattern left in the
+synchronizers. A test session therefore runs as follows:
+
+#. With ``rst_n`` low, stop ``clk``, ``fe_clk`` and ``spi_sck``, then raise
+   ``test_mode``.
+#. Raise ``rst_n`` while ``clk`` is still stopped.
+#. Shift and capture as in the table above.
+#. With the clocks stopped, lower ``rst_n`` and then ``test_mode``.
+#. Hold ``rst_n`` low for at least 100 ns, start the clocks and release
+   ``rst_n``.
+
+In normal operation ``test_mode`` and ``scan_en`` are tied low.
+
+Scan chains
+~~~~~~~~~~~
+
+Four chains run from ``scan_in[n]`` to ``scan_out[n]``, with all their pads on
+the north side. In the second-pass netlist chains 0 and 2 hold 1,779 flops and
+chains 1 and 3 hold 1,780, and ``make scan_shift`` passes through all four (run
+record "Second pass: port timing, test modes, clock tree and fill"). The flow's
+scan stitch step writes the exact list, each flop in order from ``scan_in`` to
+``scan_out``, to ``build/flow/scan_chains.txt``. ``make views`` does not copy it
+into ``build/handoff/``, so take it from the same flow run as the hand-off
+netlist. Chain 1 begins with the falling-edge ``spi_miso`` register, which takes
+its bit on the falling ``clk`` edge (design review, Clock and test review,
+CR-3). Each ``scan_out`` pin is the last flop of its chain gated by
+``test_mode``, so ``scan_out`` stays low while ``test_mode`` is low.
+
+MBIST
+~~~~~
+
+MBIST runs March C- over all nine SRAMs in parallel through their BIST pins,
+with solid patterns (specification, MBIST). It is started over SPI and reports
+in STATUS:
+
+#. Check that ``busy`` is low, because MBIST_START is refused while busy (with
+   ERR_MBIST_START).
+#. Write 0x0000_0008 (MBIST_START) to CONTROL, which is a write frame of the
+   command word 0x8000_0001 and one data word 0x0000_0008.
+#. ``busy`` rises and STATUS shows BUSY and MBIST_RUNNING. While MBIST runs,
+   START, MBIST_START, job-list writes and RESULT_ADDR writes are refused with
+   their error flags.
+#. When MBIST ends, it sets MBIST_DONE (STATUS bit 9), which raises ``irq``,
+   and sets MBIST_FAIL (bit 10) if any read mismatched. Read STATUS with a
+   read frame of the command word 0x0000_0002, a turnaround word and a third
+   word, which returns STATUS.
+#. Clear both flags by writing 0x0000_0600 to STATUS.
+
+The specification gives no run time for MBIST. The testbench's ``mbist`` run
+measured 5,107 ``clk`` cycles (42.6 us at 8.333 ns) from the end of the
+MBIST_START write frame to ``irq``, on the RTL of commit 5bc0882 with both the
+project's and the PDK's SRAM models (run record "Testbench runs on the PDK SRAM
+models"). It was not measured on a netlist. MBIST overwrites the sample store
+and the results SRAM, so read any results that you need before you start it.
+
+Board loads
+-----------
+
+The timing assumes the board loads below, which the common constraints
+set in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - assumed
+     - note
+   * - input edge
+     - 1.0 ns transition on every input, clocks included
+     - the input pad's Liberty accepts up to 3.5 ns
+   * - input drive
+     - none set
+     - every port is the outside pin of a pad
+   * - output load
+     - 2.0 pF on every output
+     - every output is an ``sg13g2_IOPadOut16mA`` (16 mA), whose slow-corner
+       Liberty accepts at most 2.1 pF
+
+The pinout document gives the drive of each output pad. An output load above
+2.0 pF is not covered by the timing, and above 2.1 pF it is outside the pad's
+Liberty at the slow corner. ``spi_miso`` is driven at all times, low while
+``spi_cs_n`` is high, because its pad is an output-only cell, so it can share a
+MISO line with other devices only through a buffer on the board. The
+``scan_in`` pins are not used in normal operation. Give them a fixed level.
+
+Open items
+----------
+
+Each miss below stands in the sign-off pending list with its figure, for the
+second-pass layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - status
+   * - ``sheetra_chip:slack:setup/*``
+     - -0.304 ns setup at the slow corner on one endpoint
+       (``u_mbist.expect_value`` to ``u_mbist.mismatch[2]``), functional and
+       capture, second-pass ECO database
+     - open
+   * - ``sheetra_chip:clocks:*``
+     - falling-edge MISO flop 1.04 ns after the mean ``clk`` arrival in
+       capture, chain head ``u_canceller.dither[29]`` 0.91 ns after it in the
+       functional mode, 483 ps of clock slew on 17 pins below
+       ``u_datapath.sweep_count`` at the typical corner
+     - open
+   * - ``sheetra_chip:electrical:*``
+     - 24 pins over the slew limit (``test_mode`` pad output 1.9 ns), 5 nets
+       over 300 fF, two lane ``e7`` clock buffers driving 16 loads
+     - open
+   * - ``sheetra_chip:routing:top_layer``
+     - the 24 signal pad nets show on TopMetal2 only at the kit's pad pins and
+       bond pads, and routed wires stay on Metal1 to Metal5
+     - fault of the sign-off command, unchanged with signoff 1.6d
+   * - ``sheetra_chip:record:*``
+     - no figures recorded, because the first whole run was made without
+       ``--record``
+     - open until the next whole run
+   * - ``ir_drop``
+     - VSS 2.146% at 1.25 times the group-A cancellation pass power (limit 2%),
+       20.6 mV at the clock buffers around (1080, 1417) um, VDD 1.052%, group-B
+       half not run
+     - open
+
+Hand-off views
+--------------
+
+``make views`` builds every view from a clean checkout into ``build/handoff/``,
+writing them from the ECO database (rules in ``flow/views.mk``). From a clean
+checkout it first runs the whole flow up to the ECO stream with seal ring and
+fill. That takes about two hours at 8 threads, going by the second-pass run
+(global route 28 minutes, detailed route 21, the ECO stage 15 and the ECO
+stream and fill 40, run record "Second pass: port timing, test modes, clock
+tree and fill"). The views themselves take about a minute once the ECO database
+exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - ``sheetra_chip.gds``
+     - final layout with seal ring and fill, a byte copy of the ECO stream
+   * - ``sheetra_chip.v``
+     - final netlist without supply pins, with scan chains and clock tree
+   * - ``sheetra_chip_pg.v``
+     - the same netlist with supply pins
+   * - ``sheetra_chip.lef``
+     - abstract of the die
+   * - ``sheetra_func.sdc``, ``sheetra_shift.sdc``, ``sheetra_capture.sdc``
+     - constraints of each mode, written flat
+   * - ``sheetra_chip_<corner>.spef``
+     - extracted parasitics at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C`` (the typical file is the nominal extraction)
+   * - ``sheetra_chip_<corner>.lib``
+     - timing model of the chip in the functional mode at each corner
+
+Each timing model is written in an OpenROAD session of its own, with only that
+corner's libraries and parasitics loaded. With several corners in one session
+the fast model takes the slow corner's clock-to-output delays, which would hide
+hold misses at the board. The models are characterized with the functional
+constraints, so they include the 5% OCV derate and the 1.0 ns board edge at
+every input.
+
+Every view except the GDS names in its first line the commit at which it was
+written, with ``-dirty`` when the checkout had uncommitted changes. A view is
+written again only when its inputs change, so after a commit that changes none
+of them it keeps the earlier commit in its header. To stamp every view with the
+current commit, delete ``build/handoff/`` and run ``make views`` again, which
+takes about a minute. Nothing in ``build/`` is committed.
+
+The pinout table and the power report are not among the views. The pinout
+document is regenerated from the final GDS and DEF with ``make pinout``, and
+``make power_report`` writes the power report (power document, How the figures
+are made).

@@ -339,6 +339,15 @@ scan chains run from ``scan_in[3:0]`` to ``scan_out[3:0]``, shift at 20 MHz and
 capture at 120 MHz. Each ``scan_out`` pin shows the last flop of its chain while
 ``test_mode`` is high and stays low while it is low.
 
+``test_mode`` changes only while ``rst_n`` is low and the clocks are stopped,
+and ``rst_n`` stays low for at least the minimum reset length after
+``test_mode`` falls. Entering test mode with the clocks running can cut a runt
+pulse on the front-end clock, and leaving it with ``rst_n`` high hands the core
+reset to whatever state the last scan pattern left in the synchronizers. In
+shift and capture ``rst_n`` is held high, and it changes only while ``clk`` is
+stopped, because the bypassed reset would miss removal by about 1 ns at the
+fast corner if it moved within 1.2 ns after a ``clk`` edge.
+
 Clock gating
 ------------
 
@@ -360,6 +369,78 @@ over all nine SRAMs in parallel through their BIST pins, with solid patterns
 port A. The results SRAM is written and read through its one port. MBIST changes
 ``BIST_EN`` only with ``MEN`` and ``BIST_MEN`` low for a cycle before and after,
 and it raises ``busy`` while it runs.
+
+SRAM simulation models
+~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench and the sign-off command's netlist simulation use the project's
+own models of the two SRAM macros (``RM_IHPSG13_2P_512x32_c2_bm_bist`` and
+``RM_IHPSG13_1P_512x64_c2_bm_bist``). The project's netlist checks (scan shift,
+reset state and the netlist workload) compile the behavioural models of the
+PDK. Both sets select the BIST pins while ``BIST_EN`` is high, merge a write
+under the bit mask, return the merged word on a write-through, and hold
+``DOUT`` between reads. A read of a word that the other port writes at the same
+edge returns the old word in both. The project's models add a stuck bit, which
+the testbench places through the ``memory_faults`` package for the MBIST fault
+run.
+
+Every testbench run except the MBIST fault run was repeated on the PDK's
+models, and each gave the same log and the same sequence of SRAM reads and
+writes as on the project's models (run record "Testbench runs on the PDK SRAM
+models"). That run used the functional view of the PDK models under Verilator.
+
+The table lists what the project's models leave out against the PDK's, and
+the rules of the datasheet that neither set checks. A passing simulation is no
+evidence for any of them.
+
+==================== ========================================= ======================================
+item                 PDK model                                 project's model
+==================== ========================================= ======================================
+timing view          selected when ``FUNCTIONAL`` is not       none (zero delay, no specify block)
+                     defined, with ``$setuphold`` of 1.0 on
+                     ``MEN``, ``REN``, ``WEN``, ``ADDR``,
+                     ``DIN`` and ``BM`` of every port and
+                     BIST port, ``$width`` on each clock and
+                     a clock-to-``DOUT`` delay of 1.0
+clock to ``DOUT``    1.0 in the timing view (the datasheet     0
+                     gives 6.62 ns for the two-port and
+                     6.48 ns for the single-port macro at
+                     the slow corner)
+``A_DLY``, ``B_DLY`` port present but not used (the datasheet  port present but not used
+                     requires it tied to 1)
+``BIST_EN`` change   not checked (the datasheet allows no      not checked
+                     access in the cycle before and after)
+power pins           none (``VDD``, ``VSS`` and ``VDDARRAY``   none
+                     exist only in the LEF and the datasheet)
+unknown values       array and ``DOUT`` start unknown, an      same as the PDK model
+                     unknown ``MEN``, ``WEN`` or ``REN`` is
+                     no access, and an unknown write address
+                     writes nothing
+port collision       not handled (the datasheet gives the      not handled
+                     macro no conflict handling), and two
+                     writes to one word at one edge leave
+                     the word of whichever port the
+                     simulator runs last
+fault injection      ``P_FORCE_ERROR`` parameters in the       stuck bit from ``memory_faults``
+                     two-port model, never used
+==================== ========================================= ======================================
+
+Note the following about these items:
+
+* The timing checks run in neither simulator of the flow. Verilator ignores
+  specify blocks, and Icarus Verilog turns the delayed signals of
+  ``$setuphold`` into copies and does not check them. The notifier of the PDK
+  model is not connected to the array, so even a simulator that checks would
+  only print a message and not corrupt the word. SRAM setup, hold and pulse
+  width are therefore covered by static timing alone.
+* The PDK model files carry no ``timescale``, so the delays of the timing view
+  take the time unit in force when they are compiled.
+* The MBIST controller keeps every ``MEN`` low for a cycle before and after it
+  changes ``BIST_EN``, as the MBIST section states. No model checks that
+  rule.
+* Ports A and B never address the same word in the same cycle, as the read
+  pipeline section states. A collision would pass unnoticed in both models, and
+  the datasheet does not say what the macro does then.
 
 Unit interfaces
 ---------------
@@ -462,7 +543,18 @@ estimate of 0.66 mm2 of standard cells and 1.355 mm2 of SRAM (eight strips of
 685.49 x 219.77 um and the results SRAM of 784.48 x 191.34 um), the core less
 the 0.09 mm2 keep-out is 2.015 / 0.53 = 3.80 mm2, so the core is about
 1.97 x 1.97 mm. The pad cells are 180 um deep, so the die is about 2.7 mm on a
-side. The figures of the placed design are in the run records.
+side. The synthesized netlist at RTL freeze, with its scan flops and tie cells,
+needed 2,805 um at 53%, and the die is fixed at 2,805 x 2,805 um from then on.
+The core fills the die inside the pad ring, and its utilization must stay within
+one point of 53%. The figures of the placed design are in the run records.
+
+Each side holds 16 slots at a pitch of (2,805 - 640) / 16 = 135.3125 um, counted
+from 320 um (70 um of seal ring room, the 70 um bond pad and the 180 um pad cell)
+from each corner, west and east sides from south to north and south and north
+sides from west to east. The 80 um pad cell of slot k starts at
+320 + k x 135.3125 + 27.65625 um, rounded up to the 1 um I/O site, and its bond
+pad is centred on it, 105 um in from the die edge. The pinout document lists
+every slot.
 
 ============================ =========================================================
 region                       content
@@ -494,7 +586,10 @@ Power grid
 The grid is fed only from the six core VDD and VSS pad pairs, through a core
 ring on TopMetal1 and TopMetal2, TopMetal1 and TopMetal2 straps over the core,
 Metal1 follow-pin rails and Metal5 straps across each strip's Metal4 supply pins
-(VDD!, VDDARRAY!, VSS!). Signals route on Metal1 to Metal5 only. TopMetal2 lines
+(VDD!, VDDARRAY!, VSS!). A row that ends at a macro halo or at the keep-out
+more than 20 um from a strap of either net gets an extra TopMetal1 strap of that
+net just inside the row, so that no rail runs to a dead end much longer than
+half the 60 um strap pitch. Signals route on Metal1 to Metal5 only. TopMetal2 lines
 wider than 5 um keep 5 um from a neighbour that runs beside them for over 50 um.
 
 The heaviest load is a cancellation pass, in which one group's four banks are
@@ -511,8 +606,8 @@ Clock tree
 ``clk`` enters on the south edge. Unit clock gates sit near the root and
 register-group gates below them. Each bank's SRAM clock pins are taken from the
 bank gate ahead of the leaf buffers of the bank's registers, so that the SRAM
-clock leads its address, enable and write-data registers by about 0.6 to 0.8 ns
-at the slow corner. That lead gives the read path into R1 its margin and covers
+clock leads its address, enable and write-data registers by about 0.5 to 0.8 ns
+at the slow corner and 0.2 to 0.35 ns at the fast one. That lead gives the read path into R1 its margin and covers
 the SRAM's input hold of 0.9 to 1.0 ns, with delay cells in the channel where it
 falls short.
 
@@ -522,9 +617,17 @@ the tester skews every pin alike. The ungated registers behind ``irq``, ``busy``
 and ``fe_en`` sit on the short branch of the tree, so a chain of buffers ahead of
 each clock pin brings it to the mean. The ``clk`` input of each test clock mux is
 tapped at the root and delayed in the same way, which puts the ``fe_clk`` and
-``spi_sck`` registers at the mean of ``clk`` in scan shift and capture. A tree
-net with more than 8 loads, or with a register over 300 um from its driver, is
-split into groups of at most 8 loads within 300 um, each behind its own buffer.
+``spi_sck`` registers at the mean of ``clk`` in scan shift and capture. The
+falling-edge ``spi_miso`` register sees the ``clk`` pad's falling delay, which
+is about 1 ns longer than the rising one with the board's 1 ns edge. Its
+inverter is therefore fed from the top buffer of its gated branch, and the
+``spi_sck`` mux leg is delayed so that the rising registers and the
+falling-edge register lie on either side of the mean. The scan chains begin and
+end on registers behind the usual number of clock gates, because chain ends are
+port registers too. A tree net with more than 8 loads, or with a register over
+300 um from its driver, is split into groups of at most 8 loads within 300 um,
+each behind its own buffer. The tree nets are found by following the clock from
+the pads through buffers, inverters, clock gates and the test muxes.
 
 Port timing
 ~~~~~~~~~~~
@@ -532,8 +635,10 @@ Port timing
 Every port budget counts from the clock edge at the pad. Inputs are captured 2
 to 3.5 ns after that edge at the slow corner, so input hold is met by delay on the
 input paths. In scan shift and capture the tester holds ``rst_n`` high, and reset
-paths are timed only in normal operation. The tester strobes ``scan_out`` and
-``spi_miso`` only in shift. ``scan_out`` is the last flop of its chain gated by
+paths are timed only in normal operation. The tester strobes ``scan_out``,
+``spi_miso``, ``irq``, ``busy`` and ``fe_en`` only in shift, because ``fe_en``
+settles about 8.8 ns after the pad edge at the slow corner, after the 8.333 ns
+capture cycle. ``scan_out`` is the last flop of its chain gated by
 ``test_mode``, so it stays low in normal operation.
 
 Timing budgets
