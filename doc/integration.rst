@@ -57,13 +57,12 @@ no bond pad.
 Supply current
 ~~~~~~~~~~~~~~
 
-The figures below are those of the power report of the second-pass layout
-(power document, Results: ECO database of the second back-end pass, with its
-typical and slow parasitics and the workload testbench simulated on that
-netlist). They will be replaced by the figures of the final layout's power
-report.
+The figures below are those of the power report of the third-pass layout
+(power document, Results: ECO database of the flow scripts of commit 973618d,
+with its typical and slow parasitics and the workload testbench simulated on
+that netlist).
 
-.. list-table:: Supply current in mA, second-pass layout, ECO database
+.. list-table:: Supply current in mA, third-pass layout, ECO database
    :header-rows: 1
 
    * - window
@@ -71,28 +70,28 @@ report.
      - core VDD, 1.08 V, slow
      - I/O, typical
    * - cancellation pass, group A
-     - 80.21
-     - 73.76
-     - 0.013
+     - 81.09
+     - 74.57
+     - 0.014
    * - cancellation pass, group B
-     - 80.06
-     - 73.62
-     - 0.013
+     - 80.92
+     - 74.41
+     - 0.014
    * - idle, host polling
-     - 1.77
-     - 1.67
-     - 0.013
+     - 1.82
+     - 1.72
+     - 0.014
    * - capture only
-     - 2.26
-     - 2.10
-     - 0.013
+     - 2.31
+     - 2.16
+     - 0.014
 
-The board must supply about 80 mA on the core VDD at 1.20 V during a
-cancellation pass, the heaviest load of the chip, and under 2.3 mA between
+The board must supply about 81 mA on the core VDD at 1.20 V during a
+cancellation pass, the heaviest load of the chip, and under 2.4 mA between
 passes. Size the regulator for the pass, whose two group halves last about
 8 us together. The typical corner sets the budget, because the slow corner
 draws less. The static IR check scales the pass power by 1.25, which
-corresponds to 100 mA (same run).
+corresponds to 101 mA (same run).
 
 The I/O figure leaves out the current that the 16 mA output pads spend on the
 board's capacitance. With 2 pF on each output, the pads of the first-pass
@@ -360,9 +359,9 @@ Scan chains
 ~~~~~~~~~~~
 
 Four chains run from ``scan_in[n]`` to ``scan_out[n]``, with all their pads on
-the north side. In the second-pass netlist chains 0 and 2 hold 1,779 flops and
+the north side. In the third-pass netlist chains 0 and 2 hold 1,779 flops and
 chains 1 and 3 hold 1,780, and ``make scan_shift`` passes through all four (run
-record "Second pass: port timing, test modes, clock tree and fill"). The flow's
+record "Third pass: closure by class on the fixed outline"). The flow's
 scan stitch step writes the exact list, each flop in order from ``scan_in`` to
 ``scan_out``, to ``build/flow/scan_chains.txt``. ``make views`` does not copy it
 into ``build/handoff/``, so take it from the same flow run as the hand-off
@@ -431,8 +430,10 @@ MISO line with other devices only through a buffer on the board. The
 Open items
 ----------
 
-Each miss below stands in the sign-off pending list with its figure, for the
-second-pass layout.
+Each item below stands in the sign-off pending list with its figure, for the
+third-pass layout (ECO database of the flow scripts of commit 973618d, whole
+sign-off run with SIGNOFF OPEN). Setup, hold, DRC, LVS and IR drop are met on
+that layout.
 
 .. list-table::
    :header-rows: 1
@@ -440,34 +441,23 @@ second-pass layout.
    * - item
      - figure
      - status
-   * - ``sheetra_chip:slack:setup/*``
-     - -0.304 ns setup at the slow corner on one endpoint
-       (``u_mbist.expect_value`` to ``u_mbist.mismatch[2]``), functional and
-       capture, second-pass ECO database
-     - open
    * - ``sheetra_chip:clocks:*``
-     - falling-edge MISO flop 1.04 ns after the mean ``clk`` arrival in
-       capture, chain head ``u_canceller.dither[29]`` 0.91 ns after it in the
-       functional mode, 483 ps of clock slew on 17 pins below
-       ``u_datapath.sweep_count`` at the typical corner
+     - chain 3 head ``u_canceller.dither[25]`` 0.88 ns after the mean ``clk``
+       arrival at the slow corner (bar 0.5 ns), 301 ps of clock slew at six
+       ``sweep_count`` registers at the typical corner (bar 150 ps), MISO flop
+       0.502 ns after the mean at the fast corner in capture
      - open
    * - ``sheetra_chip:electrical:*``
-     - 24 pins over the slew limit (``test_mode`` pad output 1.9 ns), 5 nets
-       over 300 fF, two lane ``e7`` clock buffers driving 16 loads
+     - four SRAM clock pins of bank 0 at 0.613 ns of slew (limit 0.595 ns),
+       one net at 319.8 fF (limit 300 fF)
      - open
    * - ``sheetra_chip:routing:top_layer``
      - the 24 signal pad nets show on TopMetal2 only at the kit's pad pins and
-       bond pads, and routed wires stay on Metal1 to Metal5
+       bond pads, and the own routing-layer check finds no routed wire above
+       Metal5
      - fault of the sign-off command, unchanged with signoff 1.6d
-   * - ``sheetra_chip:record:*``
-     - no figures recorded, because the first whole run was made without
-       ``--record``
-     - open until the next whole run
-   * - ``ir_drop``
-     - VSS 2.146% at 1.25 times the group-A cancellation pass power (limit 2%),
-       20.6 mV at the clock buffers around (1080, 1417) um, VDD 1.052%, group-B
-       half not run
-     - open
+
+None of these items changes a pin, a supply or a board rule in these notes.
 
 Hand-off views
 --------------
@@ -475,10 +465,10 @@ Hand-off views
 ``make views`` builds every view from a clean checkout into ``build/handoff/``,
 writing them from the ECO database (rules in ``flow/views.mk``). From a clean
 checkout it first runs the whole flow up to the ECO stream with seal ring and
-fill. That takes about two hours at 8 threads, going by the second-pass run
-(global route 28 minutes, detailed route 21, the ECO stage 15 and the ECO
-stream and fill 40, run record "Second pass: port timing, test modes, clock
-tree and fill"). The views themselves take about a minute once the ECO database
+fill. That took 2 hours 3 minutes at 8 threads for the third-pass layout
+(global route 13 minutes, detailed route 27, the two ECO rounds 23 and the ECO
+stream and fill 40, run record "Third pass: closure by class on the fixed
+outline"). The views themselves take about a minute once the ECO database
 exists.
 
 .. list-table::

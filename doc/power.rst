@@ -53,57 +53,57 @@ first brings the window dumps up to date with the netlist of that database.
 Results
 -------
 
-The report of the second-pass layout (ECO database of the second back-end
-pass, with its nominal and slow parasitics and the workload dumps of that
+The report of the third-pass layout (ECO database of the flow scripts of commit
+973618d, with its nominal and slow parasitics and the workload dumps of that
 netlist) reads:
 
 .. code-block:: text
 
-    Power report of the second-pass layout, snap2 eco database
+    Power report of the third back end, ECO database (flow scripts of commit 973618d)
 
-    Database   build/snap2/eco.odb
-    Parasitics build/snap2/eco_nominal.spef (typical), build/snap2/eco_slow.spef (slow)
-    Activity   build/checks_second_b/workload, scope sheetra_tb/dut
-      cancel    cancellation pass, group A   4434526.6 to 4438259.8 ns (3.7 us), 99.9% of pins annotated
-      cancel_b  cancellation pass, group B   4438793.1 to 4442526.3 ns (3.7 us), 99.9% of pins annotated
-      idle      idle, host polling           29603.0 to 58853.0 ns (29.2 us), 99.9% of pins annotated
-      capture   capture only                 110512.2 to 310512.2 ns (200.0 us), 99.9% of pins annotated
+    Database   build/flow/eco.odb
+    Parasitics build/flow/eco_nominal.spef (typical), build/flow/eco_slow.spef (slow)
+    Activity   build/checks_third/workload, scope sheetra_tb/dut
+      cancel    cancellation pass, group A   4434526.6 to 4438259.8 ns (3.7 us), 100.0% of pins annotated
+      cancel_b  cancellation pass, group B   4438793.1 to 4442526.3 ns (3.7 us), 100.0% of pins annotated
+      idle      idle, host polling           29603.0 to 58853.0 ns (29.2 us), 100.0% of pins annotated
+      capture   capture only                 110512.2 to 310512.2 ns (200.0 us), 100.0% of pins annotated
     Liberty    standard cells, pads and SRAMs at each corner:
       typical: sg13g2_stdcell_typ_1p20V_25C.lib, sg13g2_io_typ_1p2V_3p3V_25C.lib, RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib, RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
       slow: sg13g2_stdcell_slow_1p08V_125C.lib, sg13g2_io_slow_1p08V_3p0V_125C.lib, RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib, RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
     Power in mW at the typical (1.20 V, 25 C) corner
     Window     Clock tree  Registers      Logic  Std cells      SRAMs       Pads      Total
-    cancel        18.990     23.480     15.162     57.632     38.617      0.043     96.292
-    cancel_b      18.884     23.534     15.036     57.455     38.621      0.043     96.118
-    idle           1.608      0.506      0.011      2.125      0.003      0.043      2.171
-    capture        1.954      0.712      0.033      2.699      0.008      0.043      2.750
+    cancel        19.806     23.528     15.352     58.685     38.617      0.046     97.348
+    cancel_b      19.751     23.571     15.164     58.486     38.621      0.046     97.151
+    idle           1.666      0.506      0.012      2.183      0.003      0.046      2.232
+    capture        2.017      0.712      0.034      2.763      0.008      0.046      2.817
 
     Power in mW at the slow (1.08 V, 125 C) corner
     Window     Clock tree  Registers      Logic  Std cells      SRAMs       Pads      Total
-    cancel        15.341     20.172     12.413     47.926     31.737      0.037     79.700
-    cancel_b      15.255     20.225     12.296     47.776     31.740      0.037     79.552
-    idle           1.347      0.427      0.031      1.804      0.003      0.037      1.845
-    capture        1.622      0.594      0.049      2.265      0.008      0.037      2.310
+    cancel        15.993     20.218     12.585     48.796     31.737      0.040     80.574
+    cancel_b      15.948     20.260     12.414     48.622     31.740      0.040     80.401
+    idle           1.395      0.427      0.032      1.853      0.003      0.040      1.896
+    capture        1.676      0.594      0.050      2.320      0.008      0.040      2.368
 
     Standard-cell power against the cancellation pass
     Window     typical, group A  typical, group B  slow, group A  slow, group B
-    idle                 3.69%            3.70%            3.76%            3.78%
-    capture              4.68%            4.70%            4.73%            4.74%
+    idle                 3.72%            3.73%            3.80%            3.81%
+    capture              4.71%            4.72%            4.75%            4.77%
 
     Flops behind clock gates: 7027 of 7118, 98.72% (gated_flops)
 
     Supply current in mA (core VDD carries cells and SRAMs, I/O carries the pads)
     Window     core, typical 1.20 V  I/O, typical 3.3 V  core, slow 1.08 V  I/O, slow 3.0 V
-    cancel                  80.21               0.013               73.76               0.012
-    cancel_b                80.06               0.013               73.62               0.012
-    idle                     1.77               0.013                1.67               0.012
-    capture                  2.26               0.013                2.10               0.012
+    cancel                  81.09               0.014               74.57               0.013
+    cancel_b                80.92               0.014               74.41               0.013
+    idle                     1.82               0.014                1.72               0.013
+    capture                  2.31               0.014                2.16               0.013
 
 Against the specification's power targets, at the typical corner with group A
 as full load:
 
-.. list-table:: Second-pass layout, snap2 eco database
+.. list-table:: Third-pass layout, ECO database
    :header-rows: 1
 
    * - Target
@@ -111,15 +111,15 @@ as full load:
      - Measured
    * - Idle standard-cell power
      - at most 12% of full load
-     - 3.69%
+     - 3.72%
    * - Capture-only standard-cell power
      - at most 20% of full load
-     - 4.68%
+     - 4.71%
    * - Flops behind clock gates
      - at least 92%
      - 98.72%
 
-The two halves of the pass differ by less than 0.3%, so either can stand for
+The two halves of the pass differ by less than 0.4%, so either can stand for
 full load. The slow corner gives 17% less power than the typical one, because
 the lower supply outweighs the higher leakage at 125 C on this activity, so
 the typical corner sets the supply budget.
@@ -127,14 +127,14 @@ the typical corner sets the supply budget.
 Supply current
 --------------
 
-The board must supply about 80 mA on the core VDD at 1.20 V during a
-cancellation pass, and under 2.3 mA between passes. Size the regulator for the
+The board must supply about 81 mA on the core VDD at 1.20 V during a
+cancellation pass, and under 2.4 mA between passes. Size the regulator for the
 pass, whose two group halves last about 8 us together. The static IR check scales the pass power by 1.25, which
 corresponds to 100 mA.
 
 The pad Liberty ties its internal power partly to ``iovdd`` and partly to
 ``vdd``, and the analysis does not separate the two, so the whole pad figure is
-charged to the I/O supply. The constraints set no board load on the outputs,
-so the I/O figure leaves out the current that the 16 mA output pads spend on
-the board's capacitance. With the 2 pF per output that sign-off assumes, the
-first-pass pads drew 1.26 mW, or about 0.4 mA at 3.3 V.
+charged to the I/O supply. The constraints put 2 pF on every output, but the
+outputs (``spi_miso``, ``irq``, ``busy`` and ``fe_en``) switch rarely in these
+windows, so the pads draw little. Sign-off's power check on the first-pass
+layout gave 1.26 mW for the pads, or about 0.4 mA at 3.3 V.

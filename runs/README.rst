@@ -109,3 +109,33 @@ this table.
      - 0 (router)
      - 1,019,060
      - second_pass.rst
+   * - third back end, routed database before the ECO
+     - 973618d
+     - detailed route and finish
+     - -0.205 (sign-off, 4 endpoints)
+     - -0.5 (sign-off)
+     - +0.040 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,020,157
+     - third_pass.rst
+   * - third back end, ECO stage, two rounds
+     - 973618d
+     - ECO stream with seal ring and fill
+     - +0.158 (sign-off)
+     - 0.0
+     - +0.061 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,020,990
+     - third_pass.rst
+   * - whole sign-off run with ``--record``: third-pass ECO database
+     - 973618d
+     - SIGNOFF OPEN, 26 checks passed, open items all pending
+     - +0.158 (sign-off)
+     - 0.0
+     - +0.061 (sign-off)
+     - 0
+     - 0 (DRC deck, main, extra and density rules)
+     - 1,020,990
+     - third_pass.rst, signoff.csv

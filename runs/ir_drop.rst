@@ -225,7 +225,7 @@ kit's, which makes every dead end look ten times worse than the kit predicts.
 After the fix
 -------------
 
-.. list-table:: Own check, final layout, 1.25 times the window's power
+.. list-table:: Own check, third-pass ECO database (flow 973618d), 1.25 times the window's power
    :header-rows: 1
 
    * - Window
@@ -233,13 +233,20 @@ After the fix
      - VSS
      - VSS worst node (um)
    * - group A
-     - *to be measured on the final layout*
-     - *to be measured*
-     - *to be measured*
+     - 0.862% (10.35 mV)
+     - 0.497% (5.97 mV)
+     - FILLER_273_1742 at (1218.24, 1417.50)
    * - group B
-     - *to be measured*
-     - *to be measured*
-     - *to be measured*
+     - 0.822% (9.87 mV)
+     - 0.488% (5.85 mV)
+     - FILLER_289_2600 at (1630.08, 1477.98)
+
+The grid of the third pass has the four extra rail-end straps, and its
+database carries the kit's Metal1 resistance (0.135 ohm per square), so both
+causes above are gone. The maps of each rail are in the check's folder
+(``ir_drop/<window>/<net>.map.png``), and small copies of the group-A maps are
+in runs/ (ir_vdd.png, ir_vss.png). Sign-off's own IR figure for this layout is
+in the run record "Third pass".
 
 Not run
 -------

@@ -13,63 +13,107 @@ that the host loaded over SPI is done. The die is 2.805 x 2.805 mm with a
 
 ## Status
 
-The chip is **not signed off**. No run has given SIGNOFF PASS, and every miss is
-listed in `signoff/pending` with its figure and cause. The RTL is frozen at
-commit 4134c7d.
+The chip is **not signed off**. No run has given SIGNOFF PASS, and every item
+that is open stands in `signoff/pending` with its figure and cause. The RTL is
+frozen at commit 4134c7d.
 
-Two layouts stand behind the figures below. The **first-pass layout** is the
-routed ECO database of the flow scripts of commit 5866de0. The first whole
-`signoff run` (every check, mode and corner) was made on it, streamed and
-filled by the fill script of commit 54916cf and judged against the constraints,
-testbench and SRAM models of that commit. It ended in SIGNOFF FAIL with 23
-checks passed, DRC and LVS clean, and the misses listed below
-(runs/second_pass.rst). The **second-pass layout** is what the committed flow
-builds: it answers the timing, clock and electrical misses of the first pass in
-the constraints and the flow. It was built to its ECO database with the flow
-scripts of commit 702cfef, and the sign-off command's timing, clock,
-electrical, constraint, placement, routing and antenna checks were run on its
-routed database before the ECO and after it. Its ECO stream and fill were
-finished too late for the sign-off command's DRC, LVS, IR, logic and
-gate-simulation checks, which were not run on the second-pass layout. The fill
-report of that stream gives every metal at least 26.6% in its emptiest 800 um
-window.
-The project's own checks were run on its netlist. The picture above is the
-second-pass routed database before the ECO.
+Every figure below comes from the **third-pass layout**: the ECO database and
+its filled stream, built by the flow scripts of commit 973618d on the fixed
+2,805 um outline. The whole `signoff run --record` (every check, mode and
+corner) was made on it and ended in SIGNOFF OPEN with 26 checks passed, the
+open ones all on the pending list (runs/third_pass.rst; figures in
+runs/signoff.csv). Setup and hold are met in every mode and corner, DRC and LVS
+are clean, and every own check passes. What stays open:
+
+- the first register of scan chain 3, 0.88 ns after the mean `clk` arrival
+  (port-skew bar 0.5 ns), and the MISO flop at 0.502 ns at the fast corner in
+  capture
+- 301 ps of clock slew at six `sweep_count` registers (bar 150 ps at the
+  typical corner)
+- four SRAM clock pins of bank 0 at 0.613 ns of slew (limit 0.595 ns) and one
+  net at 319.8 fF (limit 300 fF)
+- the routing top-layer item, a 'tool:' row: sign-off counts the kit's pad pins
+  and bond pads on TopMetal2, while the own `routing_layers` check finds no
+  routed wire above Metal5
+
+The picture above is the third-pass ECO database.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| pass length | at most 1,030 cycles | 1,024.00 cycles | bench `workload`, `bench_pass_cycles`, whole run |
+| pass length | at most 1,030 cycles | 1,024 cycles | bench `workload`, whole run |
 | testbench on RTL | every run passes | 12 of 12 runs, 17 of 17 items | whole run |
+| testbench on the kit's SRAM models | every run passes | 11 of 11 runnable runs, logs identical to the own models; the fault run needs the own models' stuck-bit hook | `make bench-kit-models` (runs/kit_models.rst) |
 | coverage | 90% of lines and branches | 97.4% of lines, 92.1% of branches | whole run |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | whole run |
+| mutants | 85% of all, 70% in control | 27 of 30, 18 of 20 | whole run |
 | gate simulation | synthesized and final netlist | 24 of 24 items | whole run |
-| equivalence, structure, crossings | clean | pass | whole run |
-| setup, every mode, slow corner | no negative slack | second pass: -0.304 ns on one MBIST endpoint after the ECO, -0.069 ns on one code-generator endpoint before it; first-pass layout: -1.72 ns in capture | `--only slack` on the second-pass databases; whole run |
-| hold, every mode, slow and fast corners | no negative slack | second pass after the ECO: met in every mode, +0.065 ns at the fast corner (-0.007 ns on one endpoint before the ECO); first-pass layout: -3.02 ns | `--only slack` on the second-pass databases; whole run |
-| port budgets against the clock pad | the specification's budgets | pass (`sdc`), budgets counted from the pad edge | whole run |
-| clock tree, slew, load, fanout | tool limits | second pass after the ECO: port skew up to 1.04 ns (MISO flop in capture, limit 0.5 ns), 483 ps of clock slew on 17 pins, 24 slew and 5 load misses, two clock buffers with a fanout of 16 | `--only clocks,electrical` on the second-pass ECO database, open |
+| equivalence, RTL match, structure, crossings | clean | pass | whole run |
+| setup, every mode, slow corner | no negative slack | +0.158 ns | whole run |
+| hold, every mode, slow and fast corners | no negative slack | +0.061 ns | whole run |
+| flow's own final slack | 50 ps setup, 20 ps hold | +0.009 ns setup (missed), +0.041 ns hold | ECO stage report |
+| port budgets against the clock pad | the specification's budgets | pass (`sdc`) | whole run |
+| port skew | 0.5 ns from the mean (1.5 ns in shift) | 0.886 ns (chain 3 head), 1.499 ns in shift | whole run, open |
+| clock slew at register pins | 150 ps at the typical corner | 301 ps on 6 pins | whole run, open |
+| slew, load, fanout | tool limits | 4 slew and 1 load misses, no fanout miss | whole run, open |
 | placement, macros, grid, antennas | clean | pass | whole run |
-| routing layers | signal routing on Metal1 to Metal5 | routed wires on Metal2 to Metal5; 24 pad nets reach TopMetal2 only at the kit's pad pins and bond pads | whole run, pending as a `tool:` row |
+| routing layers | signal routing on Metal1 to Metal5 | no routed wire above Metal5 outside the pads | `make routing_layers`; sign-off's item open as a `tool:` row |
 | DRC and LVS | no marker | DRC clean (main, extra and density rules), LVS 25 of 25 | whole run |
-| static IR drop | 2% per rail at 1.25 x cancellation power (1.6% at 1.0 x) | first-pass layout: VDD 0.67%, VSS 0.46% at 1.0 x (sign-off). Second-pass netlist at 1.25 x over the group-A half: VDD 1.05%, VSS 2.15%, over the limit at one cluster of clock buffers (estimate: typical-only SRAM Liberty) | whole run; `make ir_drop`, open |
-| flops behind clock gates | at least 92% | 98.72% | `make gated_flops` on the second-pass netlist |
-| idle and capture-only power | at most 12% and 20% of full load | 3.68% and 4.68% of 57.6 mW of standard-cell power | `make power_ratios` on the second-pass netlist |
-| SRAM enables in a netlist simulation | only in a pass or capture | no enable outside its window, no BIST enable in the workload | `make sram_enables` on the second-pass netlist |
-| control outputs after reset (four-state) | none unknown | none unknown in 421 cycles, RTL and netlist | `make reset_xstate` on the second-pass netlist |
-| scan shift through every chain | every chain | 4 chains of 1,779 and 1,780 flops pass | `make scan_shift` on the second-pass netlist |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation in the first pass | `make tm2_spacing` |
-| utilization at the floorplan | 53% | 52.9% | `make check-floorplan` |
-| placed cells | about 31,000 (estimate) | 63,066 in the second-pass ECO database, 44,101 logic cells after synthesis | `--only placement`; whole run |
+| static IR drop, sign-off | 1.6% per rail at the pass's power | VDD 0.690%, VSS 0.441% | whole run |
+| static IR drop, own check | 2% per rail at 1.25 times, each half of the pass | VDD 0.862% and 0.822%, VSS 0.497% and 0.488% (groups A and B); sign-off's VSS scaled to 1.25 times is 0.551% | `make ir_drop` |
+| die area | at most 7,868,025 um2 | 7,868,025 um2 (2,805 um square) | whole run, goal |
+| utilization at the floorplan | 53%, within a point | 52.7% | `make check-floorplan` |
+| flops behind clock gates | at least 92% | 98.72% | `make gated_flops` |
+| idle and capture-only power | at most 12% and 20% of full load | 3.72% and 4.71% of 58.7 mW of standard-cell power | `make power_ratios`, doc/power.rst |
+| SRAM enables in a netlist simulation | only in a pass or capture | no enable outside its window, no BIST enable in the workload | `make sram_enables` |
+| control outputs after reset (four-state) | none unknown | none unknown in 421 cycles, RTL and netlist | `make reset_xstate` |
+| scan shift through every chain | every chain | 4 chains of 1,779 and 1,780 flops pass | `make scan_shift` |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation | `make tm2_spacing` |
+| bond pads on their slots | the specification's slot rule | 44 of 44 within 0.001 um | `make check_pinout` |
+| placed cells | about 31,000 (estimate) | 63,169 placed, 47,212 synthesized | whole run |
+
+The own checks were run on the same ECO database with `make own-checks`,
+`make package-checks` and `make check-floorplan`. Their bad inputs
+(`make own-checks-bad package-checks-bad`) were seen to fail when the checks
+were written, and were not run again on this layout.
 
 Cells: synthesis gave 48,179 cells without buffers at `LANES` = 8 and 44,175 at
 `LANES` = 6, so the design uses six lanes, the setting nearest the estimate of
 31,000. The canceller (about 7,900 cells), the job list (1,024 flops) and the
 6,600 tie cells that hold the reset pins of flops without a reset make the
 difference. The tree, repair buffers and hold cells bring the routed count to
-about 63,000.
+about 63,000. The locked `cells` limit of 62,000 bounds synthesized cells.
 
 The design has one level, `sheetra_chip`, so there is no flat timing across a
 hierarchy to run.
+
+## Release 1.0
+
+Version 1.0 hands off the third-pass layout of commit 973618d, whose figures
+are given above. It is **not signed off**, so `signoff run --release` was not
+run: the release bars admit no open item, and three checks are open.
+
+To rebuild every hand-off view from a clean checkout, run `make views`. It
+first runs the whole flow up to the ECO stream (synthesis, floorplan, power
+grid, placement, clock tree, global and detailed route, finish, two ECO
+rounds, stream with seal ring and fill), which took 2 hours 3 minutes at 8
+threads for this layout: placement 5 minutes, clock tree 11, global route 13,
+detailed route 27, the ECO rounds 23 and the ECO fill 40. The views take about
+a minute more and land in `build/handoff/`:
+
+| file | view |
+|---|---|
+| `sheetra_chip.gds` | layout with seal ring and fill |
+| `sheetra_chip.v`, `sheetra_chip_pg.v` | final netlist without and with supply pins |
+| `sheetra_chip.lef` | abstract of the chip |
+| `sheetra_func.sdc`, `sheetra_shift.sdc`, `sheetra_capture.sdc` | constraints of each mode |
+| `sheetra_chip_slow_1p08V_125C.spef`, `_typ_1p20V_25C`, `_fast_1p32V_m40C` | parasitics of each corner |
+| `sheetra_chip_slow_1p08V_125C.lib`, `_typ_1p20V_25C`, `_fast_1p32V_m40C` | timing model of each corner, each written in a session of its own |
+
+Every view but the GDS names the commit in its first line. A view is written
+again only when its inputs change, so delete `build/handoff/` to stamp the
+current commit. A full `make signoff` adds the whole sign-off run (about an hour
+at 7 cores) and the own checks (about 35 minutes), so it takes about 3 hours
+40 minutes. The pinout document is written from the final GDS by
+`make pinout`.
 
 ## Using the repository
 
@@ -80,10 +124,14 @@ hierarchy to run.
 | `make place` | synthesis, floorplan, power grid and placement (build/flow/4_place.odb) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make gds` | clock tree, routing, finish and the final GDS with seal ring and fill |
-| `make eco` | the scripted ECO stage on the routed database, with its own stream and fill |
-| `make signoff` | everything from the checkout to the ECO stream, then the sign-off command and the own checks |
-| `make own-checks` | the project's own checks (scan shift, reset X, SRAM enables, power ratios, gated flops, IR drop, TopMetal2 spacing) |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff/ |
+| `make eco` | the two scripted ECO rounds on the routed database, with their stream and fill |
+| `make signoff` | everything from the checkout to the ECO stream, then the sign-off command, the own checks, the package checks and the floorplan check |
+| `make own-checks` | the project's own checks (scan shift, reset X, SRAM enables, power ratios, gated flops, IR drop in both halves, TopMetal2 spacing) |
+| `make package-checks` | routing layers on the routed wires and bond pads against the slot rule |
+| `make pinout` | writes doc/pinout.rst from the final GDS |
+| `make power_report` | the power of every window by group and corner (doc/power.rst) |
+| `make bench-kit-models` | every testbench run on the kit's SRAM models |
+| `make views` | GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff/ |
 | `bash .ci/run` | the landing checks |
 
 The test command is `bash .ci/run`. It runs the model's self-test,
@@ -105,6 +153,7 @@ committed.
 - doc/specification.rst: the design, its arithmetic, clocks, resets, floorplan and budgets
 - doc/interface.rst: pins, SPI frame, registers, job words and the outcome of conflicting requests
 - doc/design_review.rst: review findings, fixes and the tests that cover them
-- doc/pinout.rst: the pad slot of every signal and supply
+- doc/pinout.rst: the pad slot of every signal and supply, generated from the GDS
+- doc/power.rst: power by window, group and corner, and the supply current
 - doc/integration.rst: notes for the package and board teams
 - runs/: the runs table and a record of each run that decided something
