@@ -211,7 +211,7 @@ foreach net [clock_network $block] {
         continue
     }
     set groups [load_groups $loads]
-    if {[llength $groups] < 2} {
+    if {[llength $groups] < 2 && $far == 0} {
         continue
     }
     foreach group $groups {
@@ -421,6 +421,110 @@ foreach inst [$block getInsts] {
 set clock_mean [mean_arrival $register_pins]
 puts [format "Clock mean arrival %.3f ns over %d registers" $clock_mean [llength $register_pins]]
 
+# Take chain ends near the mean
+# The chain ends are port registers, and a register behind a deep gated branch
+# arrives up to 1.4 ns after the mean. An end more than the limit from the mean
+# moves into the chain, and the nearest register of the chain within half the
+# limit takes its place, which only permutes the scan input nets of three
+# registers. A falling-edge head stays, since it must shift first.
+proc scan_pin {name pin} {
+    return [[[ord::get_db_block] findInst $name] findITerm $pin]
+}
+
+proc move_scan_register {chain from to} {
+    set names [lindex $chain $from]
+    return [linsert [lreplace $chain $from $from] $to $names]
+}
+
+set chain_count 0
+set chain_file [open $flow_dir/scan_chains.txt]
+foreach line [split [read $chain_file] "\n"] {
+    if {[regexp {^chain } $line]} {
+        set chain_flops($chain_count) {}
+        incr chain_count
+    } elseif {$line ne "" && ![string match "#*" $line]} {
+        lappend chain_flops([expr {$chain_count - 1}]) $line
+    }
+}
+close $chain_file
+set chains {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    lappend chains $chain_flops($index)
+}
+set end_limit 0.2
+set moved_ends 0
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set chain [lindex $chains $index]
+    set out_gate [[ord::get_db_block] findInst scan_out_gate_$index]
+    foreach side {head tail} {
+        set end [expr {$side eq "head" ? 0 : [llength $chain] - 1}]
+        set end_name [lindex $chain $end]
+        set clock_driver [[[scan_pin $end_name CLK] getNet] getFirstOutput]
+        if {$side eq "head" && [string match sg13g2_inv* [[[$clock_driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set end_offset [expr {abs([late_arrival $end_name/CLK slow] - $clock_mean)}]
+        if {$end_offset <= $end_limit} continue
+        set end_box [[[ord::get_db_block] findInst $end_name] getBBox]
+        set best {}
+        set best_offset $end_offset
+        set best_distance {}
+        for {set position 1} {$position < [llength $chain] - 1} {incr position} {
+            set name [lindex $chain $position]
+            if {$side eq "tail" && [regexp $sync_first_stage_pattern $name]} continue
+            set offset [expr {abs([late_arrival $name/CLK slow] - $clock_mean)}]
+            set box [[[ord::get_db_block] findInst $name] getBBox]
+            set distance [expr {abs([$box xMin] - [$end_box xMin]) + abs([$box yMin] - [$end_box yMin])}]
+            if {$offset <= $end_limit / 2 ? ($best_distance eq "" || $distance < $best_distance || $best_offset > $end_limit / 2)
+                                          : ($best_offset > $end_limit / 2 && $offset < $best_offset)} {
+                set best $position
+                set best_offset $offset
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} continue
+        set candidate [lindex $chain $best]
+        if {$side eq "head"} {
+            set after [lindex $chain [expr {$best + 1}]]
+            set nets [lmap pin [list [scan_pin $end_name SCD] [scan_pin $after SCD] [scan_pin $candidate SCD]] {$pin getNet}]
+            set targets [list [scan_pin $candidate SCD] [scan_pin $end_name SCD] [scan_pin $after SCD]]
+            set chain [move_scan_register $chain $best 0]
+        } else {
+            set after [lindex $chain [expr {$best + 1}]]
+            set nets [lmap pin [list [scan_pin $candidate SCD] [$out_gate findITerm A] [scan_pin $after SCD]] {$pin getNet}]
+            set targets [list [scan_pin $after SCD] [scan_pin $candidate SCD] [$out_gate findITerm A]]
+            set chain [move_scan_register $chain $best end]
+        }
+        set moves {}
+        foreach target $targets net $nets {
+            lappend moves [list [[$target getInst] getName]/[[$target getMTerm] getName] \
+                [[$target getNet] getName] [$net getName]]
+        }
+        foreach move $moves {
+            lassign $move pin old_net new_net
+            disconnect_pin [get_nets $old_net] [sta_pins $pin]
+        }
+        foreach move $moves {
+            lassign $move pin old_net new_net
+            connect_pin [get_nets $new_net] [sta_pins $pin]
+        }
+        incr moved_ends
+        puts [format "Scan: chain %d %s %s at %+.3f ns from the mean, replaced by %s at %+.3f ns" $index $side \
+            $end_name [expr {[late_arrival $end_name/CLK slow] - $clock_mean}] $candidate \
+            [expr {[late_arrival $candidate/CLK slow] - $clock_mean}]]
+    }
+    lset chains $index $chain
+}
+set chain_file [open $flow_dir/scan_chains.txt w]
+puts $chain_file "# Each chain line gives the index and the flop count, then its flops from scan_in to scan_out"
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    puts $chain_file "chain $index [llength [lindex $chains $index]]  # scan_in\[$index\] to scan_out\[$index\]"
+    puts $chain_file [join [lindex $chains $index] "\n"]
+}
+close $chain_file
+puts "Scan: $moved_ends chain ends moved nearer the mean"
+estimate_parasitics -placement
+
 # Tap the test clock muxes at the root and delay them to the mean
 foreach entry $test_mux_pins {
     set iterm [lindex $entry 0]
@@ -535,6 +639,7 @@ set figures [concat [slack_figures] [sram_pin_figures] [list \
     clock_mean_ns $clock_mean \
     clock_split_buffers $split_buffers \
     raised_clock_inverters $raised \
+    moved_chain_ends $moved_ends \
     clock_delay_buffers $clock_delay_count \
     chained_rebuffers [llength $chained]] [cell_figures]]
 write_figures $report_dir/5_cts.txt $figures
