@@ -139,3 +139,13 @@ this table.
      - 0 (DRC deck, main, extra and density rules)
      - 1,020,990
      - third_pass.rst, signoff.csv
+   * - tree-stage variant (chain ends moved after the tree), ECO stage
+     - d9c56a4 (placement of 973618d)
+     - ECO database; timing, clock and electrical groups of sign-off
+     - +0.192 (sign-off)
+     - 0.0
+     - +0.059 (sign-off)
+     - 0
+     - 0 (router)
+     - 1,022,921
+     - third_pass.rst

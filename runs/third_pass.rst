@@ -169,7 +169,57 @@ What failed or was not run
 * The routing top-layer item stays a 'tool:' row (pad pins and bond pads on
   TopMetal2). The own routing-layer check passes on the routed wires.
 
-A variant of the tree stage that moves each chain end to the register of its
-chain nearest the mean after the tree, and that buffers a single far group,
-was run from the same placement. Its figures are in the run record "Runs".
+Tree-stage variant
+------------------
+
+The flow of commit d9c56a4 changes only the tree stage. After the tree, each
+chain end more than 0.2 ns from the mean trades places with the register of
+its chain nearest to it within 0.1 ns of the mean, which permutes the scan
+input nets of three registers and rewrites the chain list::
+
+    Scan: chain 3 head u_core.u_datapath.u_canceller.dither\[25\]$_SDFF_PP0_ at +0.990 ns from the mean,
+    replaced by u_core.u_datapath.u_store.g_bank\[7\].w2\[30\]$_DFF_P_ at +0.033 ns
+    Scan: chain 3 tail u_core.u_datapath.u_canceller.y_i\[89\]$_DFF_PN0_ at +1.593 ns from the mean,
+    replaced by u_core.u_datapath.u_store.g_bank\[7\].r1\[31\]$_DFF_P_ at +0.014 ns
+
+A tree net whose loads form one group far from the driver now gets a buffer
+at the group (42 split buffers against 25). It was built from the placement
+of commit 973618d, so that only the tree stage and what follows differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off, ECO database)
+     - commit 973618d
+     - commit d9c56a4
+   * - setup and hold WNS
+     - +0.158 and +0.061 ns
+     - +0.192 and +0.059 ns
+   * - port skew, func and capture, slow corner
+     - 0.886 ns (chain 3 head)
+     - within 0.5 ns
+   * - port skew, shift (bar 1.5 ns)
+     - 1.499 ns
+     - 1.502 ns (``u_frame_guard``, 2 ps over)
+   * - clock slew, typical corner
+     - 301 ps on 6 pins
+     - 126 ps
+   * - MISO flop, fast corner, capture
+     - 0.502 ns
+     - within 0.5 ns
+   * - slew and load misses
+     - 4 and 1
+     - 4 and 1 (the same SRAM clock pins, one net at 305.8 fF)
+   * - flow's own final setup and hold
+     - +0.009 and +0.041 ns
+     - -0.020 and +0.042 ns
+
+The sign-off figures of the variant come from ``signoff run --only
+timing,clocks,electrical`` on its ECO database. Its own checks passed on the
+same database: scan shift through the rewritten chains, reset X state, SRAM
+enables, power ratios, gated flops (98.72%) and IR in both halves (VDD 0.864%
+and 0.824%, VSS 0.499% and 0.488% at 1.25 times). Its stream and fill, DRC,
+LVS, sign-off IR and the rest of the whole run had not been run when this
+record was written, so the whole-run figures of the README stay those of
+commit 973618d.
 
