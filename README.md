@@ -36,7 +36,19 @@ are clean, and every own check passes. What stays open:
   and bond pads on TopMetal2, while the own `routing_layers` check finds no
   routed wire above Metal5
 
-The picture above is the third-pass ECO database.
+The committed flow, commit d9c56a4, adds one change to the tree stage: after
+the tree, each scan chain end moves to the register of its chain nearest the
+mean arrival, and a tree net whose loads form one far group gets a buffer at
+the group. Built from the same placement, it was judged by the timing, clock
+and electrical groups of sign-off and by the own checks only. It clears the
+port skew in func and capture, the MISO flop and the clock slew (126 ps),
+gives setup +0.192 ns and hold +0.059 ns, and leaves one register 2 ps over the
+shift port-skew bar (1.502 ns) besides the same four SRAM clock pins and one
+net at 305.8 fF (runs/third_pass.rst, Tree-stage variant). Its stream, DRC,
+LVS and the rest of the whole run were not run, so the table gives the figures
+of commit 973618d.
+
+The picture above is the third-pass ECO database of commit 973618d.
 
 | target | requirement | measured | source |
 |---|---|---|---|
