@@ -431,7 +431,7 @@ Open items
 ----------
 
 Each item below stands in the sign-off pending list with its figure, for the
-third-pass layout (ECO database of the flow scripts of commit 973618d, whole
+third-pass layout of the committed flow (ECO database of commit d9c56a4, whole
 sign-off run with SIGNOFF OPEN). Setup, hold, DRC, LVS and IR drop are met on
 that layout.
 
@@ -442,14 +442,12 @@ that layout.
      - figure
      - status
    * - ``sheetra_chip:clocks:*``
-     - chain 3 head ``u_canceller.dither[25]`` 0.88 ns after the mean ``clk``
-       arrival at the slow corner (bar 0.5 ns), 301 ps of clock slew at six
-       ``sweep_count`` registers at the typical corner (bar 150 ps), MISO flop
-       0.502 ns after the mean at the fast corner in capture
+     - ``u_spi_slave.u_frame_guard`` 1.502 ns before the mean ``clk`` arrival
+       in shift at the slow corner (bar 1.5 ns)
      - open
    * - ``sheetra_chip:electrical:*``
      - four SRAM clock pins of bank 0 at 0.613 ns of slew (limit 0.595 ns),
-       one net at 319.8 fF (limit 300 fF)
+       one net at 305.8 fF (limit 300 fF)
      - open
    * - ``sheetra_chip:routing:top_layer``
      - the 24 signal pad nets show on TopMetal2 only at the kit's pad pins and

@@ -149,3 +149,13 @@ this table.
      - 0 (router)
      - 1,022,921
      - third_pass.rst
+   * - whole sign-off run with ``--record``: tree-stage variant ECO database
+     - d9c56a4 (placement of 973618d)
+     - SIGNOFF OPEN, 26 checks passed, open items all pending
+     - +0.192 (sign-off)
+     - 0.0
+     - +0.059 (sign-off)
+     - 0
+     - 0 (DRC deck, main, extra and density rules)
+     - 1,022,921
+     - third_pass.rst, signoff.csv

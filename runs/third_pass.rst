@@ -215,11 +215,12 @@ of commit 973618d, so that only the tree stage and what follows differ.
      - -0.020 and +0.042 ns
 
 The sign-off figures of the variant come from ``signoff run --only
-timing,clocks,electrical`` on its ECO database. Its own checks passed on the
-same database: scan shift through the rewritten chains, reset X state, SRAM
-enables, power ratios, gated flops (98.72%) and IR in both halves (VDD 0.864%
-and 0.824%, VSS 0.499% and 0.488% at 1.25 times). Its stream and fill, DRC,
-LVS, sign-off IR and the rest of the whole run had not been run when this
-record was written, so the whole-run figures of the README stay those of
-commit 973618d.
-
+timing,clocks,electrical`` on its ECO database and from its own whole run with
+``--record`` on the ECO database and its filled stream, which ended in
+SIGNOFF OPEN with 26 checks passed and only pending items open: DRC clean,
+LVS 25 of 25, IR VDD 0.691% and VSS 0.444% at the pass's power. Its own checks
+passed on the same database: scan shift through the rewritten chains, reset X
+state, SRAM enables, power ratios, gated flops (98.72%), IR in both halves
+(VDD 0.864% and 0.824%, VSS 0.499% and 0.488% at 1.25 times), TopMetal2
+spacing, routing layers and the pinout check. runs/signoff.csv holds the
+figures of this run.

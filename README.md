@@ -17,38 +17,26 @@ The chip is **not signed off**. No run has given SIGNOFF PASS, and every item
 that is open stands in `signoff/pending` with its figure and cause. The RTL is
 frozen at commit 4134c7d.
 
-Every figure below comes from the **third-pass layout**: the ECO database and
-its filled stream, built by the flow scripts of commit 973618d on the fixed
-2,805 um outline. The whole `signoff run --record` (every check, mode and
-corner) was made on it and ended in SIGNOFF OPEN with 26 checks passed, the
-open ones all on the pending list (runs/third_pass.rst; figures in
-runs/signoff.csv). Setup and hold are met in every mode and corner, DRC and LVS
-are clean, and every own check passes. What stays open:
+Every figure below comes from the **third-pass layout** of the committed flow,
+commit d9c56a4, on the fixed 2,805 um outline: its ECO database and filled
+stream. The whole `signoff run --record` (every check, mode and corner) was
+made on it and ended in SIGNOFF OPEN with 26 checks passed, the open ones all
+on the pending list (runs/third_pass.rst; figures in runs/signoff.csv). Setup
+and hold are met in every mode and corner, DRC and LVS are clean, and every own
+check passes. What stays open:
 
-- the first register of scan chain 3, 0.88 ns after the mean `clk` arrival
-  (port-skew bar 0.5 ns), and the MISO flop at 0.502 ns at the fast corner in
-  capture
-- 301 ps of clock slew at six `sweep_count` registers (bar 150 ps at the
-  typical corner)
+- one register (`u_frame_guard`, on the short ungated branch) 1.502 ns from
+  the mean `clk` arrival in shift, 2 ps over the 1.5 ns port-skew bar
 - four SRAM clock pins of bank 0 at 0.613 ns of slew (limit 0.595 ns) and one
-  net at 319.8 fF (limit 300 fF)
+  net at 305.8 fF (limit 300 fF)
 - the routing top-layer item, a 'tool:' row: sign-off counts the kit's pad pins
   and bond pads on TopMetal2, while the own `routing_layers` check finds no
   routed wire above Metal5
 
-The committed flow, commit d9c56a4, adds one change to the tree stage: after
-the tree, each scan chain end moves to the register of its chain nearest the
-mean arrival, and a tree net whose loads form one far group gets a buffer at
-the group. Built from the same placement, it was judged by the timing, clock
-and electrical groups of sign-off and by the own checks only. It clears the
-port skew in func and capture, the MISO flop and the clock slew (126 ps),
-gives setup +0.192 ns and hold +0.059 ns, and leaves one register 2 ps over the
-shift port-skew bar (1.502 ns) besides the same four SRAM clock pins and one
-net at 305.8 fF (runs/third_pass.rst, Tree-stage variant). Its stream, DRC,
-LVS and the rest of the whole run were not run, so the table gives the figures
-of commit 973618d.
-
-The picture above is the third-pass ECO database of commit 973618d.
+The layout of commit 973618d, which differs only from the tree stage on, had
+its own whole run (SIGNOFF OPEN, 26 passed) and left the port skew of a chain
+head and 301 ps of clock slew open (runs/third_pass.rst). The picture above is
+the routed database of commit d9c56a4 before the ECO stage.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -59,18 +47,18 @@ The picture above is the third-pass ECO database of commit 973618d.
 | mutants | 85% of all, 70% in control | 27 of 30, 18 of 20 | whole run |
 | gate simulation | synthesized and final netlist | 24 of 24 items | whole run |
 | equivalence, RTL match, structure, crossings | clean | pass | whole run |
-| setup, every mode, slow corner | no negative slack | +0.158 ns | whole run |
-| hold, every mode, slow and fast corners | no negative slack | +0.061 ns | whole run |
-| flow's own final slack | 50 ps setup, 20 ps hold | +0.009 ns setup (missed), +0.041 ns hold | ECO stage report |
+| setup, every mode, slow corner | no negative slack | +0.192 ns | whole run |
+| hold, every mode, slow and fast corners | no negative slack | +0.059 ns | whole run |
+| flow's own final slack | 50 ps setup, 20 ps hold | -0.020 ns setup (missed), +0.042 ns hold | ECO stage report |
 | port budgets against the clock pad | the specification's budgets | pass (`sdc`) | whole run |
-| port skew | 0.5 ns from the mean (1.5 ns in shift) | 0.886 ns (chain 3 head), 1.499 ns in shift | whole run, open |
-| clock slew at register pins | 150 ps at the typical corner | 301 ps on 6 pins | whole run, open |
+| port skew | 0.5 ns from the mean (1.5 ns in shift) | within 0.5 ns in func and capture, 1.502 ns in shift | whole run, open |
+| clock slew at register pins | 150 ps at the typical corner | 126 ps | whole run |
 | slew, load, fanout | tool limits | 4 slew and 1 load misses, no fanout miss | whole run, open |
 | placement, macros, grid, antennas | clean | pass | whole run |
 | routing layers | signal routing on Metal1 to Metal5 | no routed wire above Metal5 outside the pads | `make routing_layers`; sign-off's item open as a `tool:` row |
 | DRC and LVS | no marker | DRC clean (main, extra and density rules), LVS 25 of 25 | whole run |
-| static IR drop, sign-off | 1.6% per rail at the pass's power | VDD 0.690%, VSS 0.441% | whole run |
-| static IR drop, own check | 2% per rail at 1.25 times, each half of the pass | VDD 0.862% and 0.822%, VSS 0.497% and 0.488% (groups A and B); sign-off's VSS scaled to 1.25 times is 0.551% | `make ir_drop` |
+| static IR drop, sign-off | 1.6% per rail at the pass's power | VDD 0.691%, VSS 0.444% | whole run |
+| static IR drop, own check | 2% per rail at 1.25 times, each half of the pass | VDD 0.864% and 0.824%, VSS 0.499% and 0.488% (groups A and B); sign-off's VSS scaled to 1.25 times is 0.555% | `make ir_drop` |
 | die area | at most 7,868,025 um2 | 7,868,025 um2 (2,805 um square) | whole run, goal |
 | utilization at the floorplan | 53%, within a point | 52.7% | `make check-floorplan` |
 | flops behind clock gates | at least 92% | 98.72% | `make gated_flops` |
@@ -80,7 +68,7 @@ The picture above is the third-pass ECO database of commit 973618d.
 | scan shift through every chain | every chain | 4 chains of 1,779 and 1,780 flops pass | `make scan_shift` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation | `make tm2_spacing` |
 | bond pads on their slots | the specification's slot rule | 44 of 44 within 0.001 um | `make check_pinout` |
-| placed cells | about 31,000 (estimate) | 63,169 placed, 47,212 synthesized | whole run |
+| placed cells | about 31,000 (estimate) | 63,274 placed, 47,212 synthesized | whole run |
 
 The own checks were run on the same ECO database with `make own-checks`,
 `make package-checks` and `make check-floorplan`. Their bad inputs
@@ -99,7 +87,7 @@ hierarchy to run.
 
 ## Release 1.0
 
-Version 1.0 hands off the third-pass layout of commit 973618d, whose figures
+Version 1.0 hands off the third-pass layout of commit d9c56a4, whose figures
 are given above. It is **not signed off**, so `signoff run --release` was not
 run: the release bars admit no open item, and three checks are open.
 
