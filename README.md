@@ -33,7 +33,8 @@ check passes. What stays open:
   and bond pads on TopMetal2, while the own `routing_layers` check finds no
   routed wire above Metal5
 
-The layout of commit 973618d, which differs only from the tree stage on, had
+The layout of commit 973618d, which shares this placement and differs from the
+tree stage on, had
 its own whole run (SIGNOFF OPEN, 26 passed) and left the port skew of a chain
 head and 301 ps of clock slew open (runs/third_pass.rst). The picture above is
 the routed database of commit d9c56a4 before the ECO stage.
