@@ -2,6 +2,10 @@
 
 source flow/settings.tcl
 source flow/timing.tcl
+# A trial round beside a running build may take fewer threads.
+if {[info exists ::env(ECO_THREADS)]} {
+    set thread_count $::env(ECO_THREADS)
+}
 set_thread_count $thread_count
 set report_dir $flow_dir/reports
 file mkdir $report_dir
@@ -37,6 +41,61 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
 puts [format "ECO: %s to %s, starting from setup WNS %.3f ns, hold WNS %.3f ns" $eco_input $eco_output $setup_before $hold_before]
 
+# Location of an STA pin in um
+proc pin_location {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+    }
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Load limit of each standard cell at the slow corner
+proc cell_load_limits {} {
+    set limits {}
+    set file [open [lindex $::libs(slow) 0]]
+    set cell ""
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+            set cell $name
+        } elseif {$cell ne "" && ![dict exists $limits $cell] &&
+                  [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> limit]} {
+            dict set limits $cell $limit
+        }
+    }
+    close $file
+    return $limits
+}
+
+# Data drivers whose extracted load exceeds share of their own limit
+# The timer reads the extracted wires, so its check runs with the design's limit
+# lowered to share of the smallest cell limit, and each pin that it lists is
+# then judged against its own cell's limit. Pads, macros and clock nets are left
+# out: the pads' limits are the board's, and clock nets belong to the tree.
+proc load_violators {share limits} {
+    set floor [expr {$share * 0.3}]
+    set_max_capacitance $floor [current_design]
+    tee -variable report {report_check_types -max_capacitance -violators}
+    set_max_capacitance 1000 [current_design]
+    set found {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name limit load]} continue
+        set pin [get_pins -quiet [string map {"[" "\\[" "]" "\\]"} $name]]
+        if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} continue
+        set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+        if {[$master isPad] || [$master isBlock] || [llength [get_property $pin clocks]]} continue
+        set load [expr {$load / $limit * $floor}]
+        set cell_limit [expr {[dict exists $limits [$master getName]] ? [dict get $limits [$master getName]] : 0.3}]
+        if {$load > $share * $cell_limit} {
+            dict set found [get_full_name $pin] [list $pin $load]
+        }
+    }
+    return [dict values $found]
+}
+
 # Record the placement
 set masters {}
 set locations {}
@@ -53,26 +112,185 @@ foreach inst [$block getInsts] {
 # unchanged cell and would leave its old wire behind. Hold is repaired in the
 # two passes of the tree stage, functional first and then in the test view.
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.04}]
+set setup_margin 0.07
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.02 -sequence sizeup
+
+# Relieve drivers that the extraction puts near their load limit
+# repair_design judges a net by its own wire estimate, not by the extracted
+# wires read above, and on the third-pass layout it left a buf_1 at 305.8 fF
+# against its limit of 300 fF. Each driver whose extracted load comes within
+# load_share of its limit is sized up to a drive whose limit covers the load,
+# or, where the kit has none that the flow may use, gets a buffer beside it.
+set load_share 0.95
+set load_limits [cell_load_limits]
+set load_fixes 0
+foreach violator [load_violators $load_share $load_limits] {
+    lassign $violator pin load
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [[$inst getMaster] getName]
+    set larger ""
+    if {[regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
+        foreach step {2 4 8} {
+            set candidate $stem[expr {$drive * $step}]
+            if {[dict exists $load_limits $candidate] && [lsearch -exact $dont_use_cells $candidate] < 0 &&
+                $load <= $load_share * [dict get $load_limits $candidate]} {
+                set larger $candidate
+                break
+            }
+        }
+    }
+    if {$larger ne ""} {
+        replace_cell [get_cells [$inst getName]] $larger
+        puts [format "ECO: %s from %s to %s for %.1f fF" [get_full_name $pin] $master $larger [expr {$load * 1000}]]
+    } else {
+        set net [get_nets -of_objects $pin]
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [pin_location $pin] \
+            -buffer_name load_buffer_$load_fixes -net_name load_buffer_$load_fixes
+        puts [format "ECO: buffer beside %s (%s) for %.1f fF" [get_full_name $pin] $master [expr {$load * 1000}]]
+    }
+    incr load_fixes
+}
+puts "ECO: $load_fixes drivers relieved of load"
+
+# Give SRAM clock pins a buffer of their own where their edge is slow
+# A bank gate drives its SRAM's clock pins together with the first buffers of
+# its register tree. On the third-pass layout that left bank 0's four clock pins
+# at 0.613 ns against the SRAM's limit of 0.595 ns. The SRAM pins of each gate
+# net whose slow-corner edge there exceeds sram_clock_slew get one buffer,
+# placed by the pins, so that the gate's net keeps only the tree buffers.
+set sram_clock_slew 0.5
+set sram_clock_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    set by_net {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match *CLK [[$iterm getMTerm] getName]]} continue
+        dict lappend by_net [$net getName] [$inst getName]/[[$iterm getMTerm] getName]
+    }
+    dict for {net_name pin_names} $by_net {
+        set pins [sta_pins $pin_names]
+        set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+        if {$worst <= $sram_clock_slew} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $pins {
+            lassign [pin_location $pin] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $pins]}]
+        set y [expr {$sum_y / [llength $pins]}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [list $x $y] \
+            -buffer_name sram_clock_buf_$sram_clock_buffers -net_name sram_clock_$sram_clock_buffers
+        puts [format "ECO: SRAM clock buffer for %d pins of %s, edge %.3f ns to %.3f ns" [llength $pins] \
+            [$inst getName] $worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]]
+        incr sram_clock_buffers
+    }
+}
+puts "ECO: $sram_clock_buffers SRAM clock buffers"
+
+# Delay the clock of leaf nets far ahead of the mean in shift
+# In shift every register is a port register, and sign-off holds each to
+# within 1.5 ns of the mean clock arrival. The registers on the short ungated
+# branches near the root (the SPI guard, the host and sequencer status
+# registers) arrived about 1.5 ns ahead of the mean on the third-pass layout.
+# A leaf net whose registers all sit more than shift_skew_aim ahead of the mean
+# gets a delay cell at the input of its leaf buffer, as long as every path that
+# those registers launch in the functional view keeps the delay plus the
+# setup margin.
+set shift_skew_aim 1.3
+set shift_delay_cell sg13g2_dlygate4sd1_1
+set shift_delay_estimate 0.4
+set leaf_delays 0
+enter_test_view 1
+set arrivals {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match *lgcp* [$master getName]] ||
+        [$inst findITerm CLK] eq "NULL" || [$inst findITerm Q] eq "NULL" || [string match *_NN* [$inst getName]]} continue
+    dict set arrivals [$inst getName] [get_property [sta_pins [$inst getName]/CLK] arrival_max_rise]
+}
+set arrival_sum 0.0
+foreach arrival [dict values $arrivals] {
+    set arrival_sum [expr {$arrival_sum + $arrival}]
+}
+set mean_arrival [expr {$arrival_sum / [dict size $arrivals]}]
+set early_nets {}
+dict for {name arrival} $arrivals {
+    if {$arrival < $mean_arrival - $shift_skew_aim} {
+        dict set early_nets [[[$block findInst $name] findITerm CLK] getNet] 1
+    }
+}
+puts [format "ECO: shift mean clock arrival %.3f ns, %d leaf nets with registers more than %.2f ns ahead" \
+    $mean_arrival [dict size $early_nets] $shift_skew_aim]
+set shift_candidates {}
+foreach net [dict keys $early_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+    set registers {}
+    set all_early 1
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        set name [[$iterm getInst] getName]
+        if {![dict exists $arrivals $name] ||
+            [dict get $arrivals $name] >= $mean_arrival - $shift_skew_aim + 0.05} {
+            set all_early 0
+        } else {
+            lappend registers $name
+        }
+    }
+    if {$all_early && [llength $registers]} {
+        lappend shift_candidates [list $net [[$driver getInst] getName] $registers]
+    }
+}
+# Launch slack of each candidate in the capture view, then in the functional one
+leave_test_view
 enter_test_view 0
-repair_timing -setup -setup_margin 0.02 -sequence sizeup
+set capture_launch [lmap candidate $shift_candidates {
+    tcl::mathfunc::min {*}[lmap name [lindex $candidate 2] {get_property [sta_pins $name/Q] slack_max}]
+}]
+leave_test_view
+foreach candidate $shift_candidates capture_slack $capture_launch {
+    lassign $candidate net buffer_name registers
+    set launch [tcl::mathfunc::min $capture_slack {*}[lmap name $registers {get_property [sta_pins $name/Q] slack_max}]]
+    if {$launch < $shift_delay_estimate + $setup_margin} {
+        puts [format "ECO: leaf %s kept, launch slack %.3f ns is under the delay" [$net getName] $launch]
+        continue
+    }
+    set before [get_property [sta_pins [lindex $registers 0]/CLK] arrival_max_rise]
+    insert_buffer -buffer_cell $shift_delay_cell -load_pins [sta_pins $buffer_name/A] \
+        -buffer_name shift_skew_$leaf_delays -net_name shift_skew_$leaf_delays
+    set added [expr {[get_property [sta_pins [lindex $registers 0]/CLK] arrival_max_rise] - $before}]
+    puts [format "ECO: delay cell ahead of %s for %d registers, %.3f ns later, launch slack was %.3f ns" \
+        $buffer_name [llength $registers] $added $launch]
+    incr leaf_delays
+}
+puts "ECO: $leaf_delays leaf nets delayed for shift skew"
+
+repair_timing -setup -setup_margin $setup_margin -sequence sizeup
+enter_test_view 0
+repair_timing -setup -setup_margin $setup_margin -sequence sizeup
 leave_test_view
 
 # Delay the clock of registers that still miss setup
 # Sizing cannot close a carry path whose launch register sits on a deeper gated
 # branch than its capture register, as in the NCO accumulator. Each capture
 # register that still misses gets delay cells ahead of its clock pin, one at a
-# time, as long as the worst path that it launches keeps the margin. Port
-# registers are left alone, because sign-off holds them to the mean arrival.
-set skew_margin 0.05
+# time, each the longest that the worst path it launches can afford with the
+# margin and that keeps the register within the shift skew aim of the mean.
+# Port registers are left alone, because sign-off holds them to the mean
+# arrival.
+set skew_margin $setup_margin
+set clock_delay_cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.12}
 set skewed {}
 set endpoints {}
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $skew_margin] {
     set pin_name [get_full_name [get_property $path endpoint]]
     set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
     set inst [[ord::get_db_block] findInst [string map {"\[" "\\\[" "\]" "\\\]"} $inst_name]]
@@ -104,9 +322,19 @@ dict for {name slack} $endpoints {
     while {$added < 4} {
         set capture_slack [get_property [sta_pins $name/D] slack_max]
         set launch_slack [get_property $output_pin slack_max]
-        if {$capture_slack >= $skew_margin || $launch_slack < 0.6 + $skew_margin} break
+        if {$capture_slack >= $skew_margin} break
+        set delay_cell ""
+        set shift_arrival [expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : $mean_arrival}]
+        foreach {cell delay} $clock_delay_cells {
+            if {$launch_slack >= $delay + $skew_margin &&
+                $shift_arrival + ($added + 1) * $delay < $mean_arrival + $shift_skew_aim} {
+                set delay_cell $cell
+                break
+            }
+        }
+        if {$delay_cell eq ""} break
         set box [[[ord::get_db_block] findInst $name] getBBox]
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $clock_pin \
+        insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin \
             -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
             -buffer_name clock_skew_[llength $skewed]_$added -net_name clock_skew_[llength $skewed]_$added
         incr added
