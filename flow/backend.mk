@@ -99,6 +99,6 @@ $(FLOW_DIR)/eco.gds: $(FLOW_DIR)/eco_gds.hash
 # Picture of the final layout for the run records
 picture: runs/final.png
 
-runs/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl flow/shrink_image.py
+runs/final.png: $(FLOW_DIR)/eco.odb flow/picture.tcl flow/shrink_image.py
 	$(OPENROAD) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 	$(PYTHON_EXE) flow/shrink_image.py $(FLOW_DIR)/final_full.png $@ 2
