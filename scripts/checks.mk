@@ -58,12 +58,14 @@ endef
 .PHONY: own-checks own-checks-bad scan_shift reset_xstate reset_xstate_rtl reset_xstate_netlist \
     sram_enables power_ratios power_report gated_flops ir_drop tm2_spacing \
     bad_scan_shift bad_reset_xstate bad_sram_enables bad_sram_enables_bist bad_power_ratios bad_gated_flops \
-    bad_ir_drop bad_tm2_spacing
+    bad_ir_drop bad_tm2_spacing mbist_netlist mbist_fault_netlist bad_mbist_netlist bad_mbist_fault_netlist \
+    test_mode_change test_mode_change_netlist bad_test_mode_change
 
-own-checks: scan_shift reset_xstate sram_enables power_ratios gated_flops ir_drop tm2_spacing
+own-checks: scan_shift reset_xstate sram_enables power_ratios gated_flops ir_drop tm2_spacing \
+    mbist_netlist mbist_fault_netlist test_mode_change test_mode_change_netlist
 
 own-checks-bad: bad_scan_shift bad_reset_xstate bad_sram_enables bad_sram_enables_bist bad_power_ratios \
-    bad_gated_flops bad_ir_drop bad_tm2_spacing
+    bad_gated_flops bad_ir_drop bad_tm2_spacing bad_mbist_netlist bad_mbist_fault_netlist bad_test_mode_change
 
 # Netlist simulation views
 $(CHECKS_DIR)/sim/sg13g2_cells.v:
@@ -160,6 +162,88 @@ bad_sram_enables_bist:
 	$(call checks_expect_fail,sram_enables,WORKLOAD_NETLIST=tests/cases/bad_sram_enables/sheetra_chip_bist.sv \
 	    BENCH_FILES=tests/cases/bad_sram_enables/sheetra_tb.sv \
 	    WORKLOAD_DIR=$(CHECKS_DIR)/bad_sram_enables_bist/run,^sram_enables: FAIL.*BIST_EN,bad_sram_enables_bist)
+
+# Memory test on the final netlist
+# The PDK models have no stuck-bit hook, so the fault run takes the own SRAM models
+# and the fault package, which must come ahead of the models that read it.
+MBIST_NETLIST ?= $(checks_netlist)
+MBIST_DIR ?= $(CHECKS_DIR)/mbist_netlist
+MBIST_FAULT_DIR ?= $(CHECKS_DIR)/mbist_fault_netlist
+checks_own_sram_models := $(shell python3 -c "import json; \
+    print(' '.join('tb/models/' + m + '.sv' for m in json.load(open('design.json'))['macros']))") \
+    tb/models/sram_model_array.sv
+MBIST_FAULT_MODELS ?= tb/memory_faults_pkg.sv $(checks_own_sram_models)
+
+# Build the testbench on a netlist with the given SRAM models
+# Edges on initial values are needed because spi_cs_n holds the frame guard's SET_B low
+# from time zero. Without that edge the Liberty model keeps the guard clear and drops the
+# first SPI frame after reset, which the silicon's level-sensitive set does not.
+# $(1) folder, $(2) SRAM model files
+define checks_bench_netlist
+	@mkdir -p $(1)
+	$(checks_verilator) --x-initial-edge --top-module sheetra_tb -Mdir $(1)/obj -o ../sim $(2) $(checks_cells) $(MBIST_NETLIST) \
+	    $(BENCH_FILES) scripts/sram_enable_monitor.sv > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+# Run one bench test into its log and leave the verdict to the report
+# $(1) folder, $(2) test
+define checks_bench_test
+	@echo "== $(2) on $(MBIST_NETLIST)"
+	@$(1)/sim +test=$(2) +period_ns=8.333 > $(1)/bench.log 2>&1 \
+	    || echo "$(2): the simulation exited with status $$?"
+endef
+
+$(MBIST_DIR)/sim: $(checks_cells) $(MBIST_NETLIST) $(BENCH_FILES) scripts/sram_enable_monitor.sv
+	$(call checks_bench_netlist,$(@D),$(checks_sram_models))
+
+$(MBIST_FAULT_DIR)/sim: $(checks_cells) $(MBIST_NETLIST) $(BENCH_FILES) scripts/sram_enable_monitor.sv \
+    $(MBIST_FAULT_MODELS)
+	$(call checks_bench_netlist,$(@D),$(MBIST_FAULT_MODELS))
+
+mbist_netlist: $(MBIST_DIR)/sim
+	$(call checks_bench_test,$(MBIST_DIR),mbist)
+	$(call checks_run,$(MBIST_DIR)/mbist_netlist.log,python3 scripts/mbist_netlist.py mbist_netlist \
+	    $(MBIST_DIR)/bench.log,^mbist_netlist: PASS)
+
+mbist_fault_netlist: $(MBIST_FAULT_DIR)/sim
+	$(call checks_bench_test,$(MBIST_FAULT_DIR),mbist_fault)
+	$(call checks_run,$(MBIST_FAULT_DIR)/mbist_fault_netlist.log,python3 scripts/mbist_netlist.py \
+	    mbist_fault_netlist $(MBIST_FAULT_DIR)/bench.log,^mbist_fault_netlist: PASS)
+
+# A read bit of bank 2 cut from its R1 flop must fail the test
+bad_mbist_netlist: $(checks_netlist)
+	python3 scripts/mbist_bad_netlist.py $(checks_netlist) tests/cases/bad_mbist_netlist
+	$(call checks_expect_fail,mbist_netlist,MBIST_NETLIST=tests/cases/bad_mbist_netlist/sheetra_chip.v \
+	    MBIST_DIR=$(CHECKS_DIR)/bad_mbist_netlist/run,^mbist_netlist: FAIL)
+
+# The PDK models ignore the stuck bit, so no fault is found and the run must fail
+bad_mbist_fault_netlist:
+	$(call checks_expect_fail,mbist_fault_netlist,MBIST_FAULT_MODELS="tb/memory_faults_pkg.sv $(checks_sram_models)" \
+	    MBIST_FAULT_DIR=$(CHECKS_DIR)/bad_mbist_fault_netlist/run,^mbist_fault_netlist: FAIL)
+
+# Test-mode entry and exit by the reset rule, on the RTL or on the final netlist
+# A run with +exit=running leaves test mode with rst_n high and the clocks running.
+TEST_MODE_DIR ?= $(CHECKS_DIR)/test_mode_change
+TEST_MODE_DESIGN ?= $(checks_rtl)
+TEST_MODE_EXIT ?= rule
+TEST_MODE_SHIFT ?= 200
+
+test_mode_change:
+	@mkdir -p $(TEST_MODE_DIR)
+	iverilog -g2012 -DFUNCTIONAL -s test_mode_tb -o $(TEST_MODE_DIR)/sim $(checks_kit_models) $(checks_sram_models) \
+	    $(TEST_MODE_DESIGN) tb/test_mode_tb.sv > $(TEST_MODE_DIR)/build.log 2>&1 \
+	    || { grep -v sorry $(TEST_MODE_DIR)/build.log; exit 1; }
+	$(call checks_run,$(TEST_MODE_DIR)/test_mode_change.log,vvp -n $(TEST_MODE_DIR)/sim \
+	    +exit=$(TEST_MODE_EXIT) +shift_cycles=$(TEST_MODE_SHIFT),^test_mode_change: PASS)
+
+# Shift long enough to load every chain, so that the synchronizers hold scan data
+test_mode_change_netlist: $(checks_netlist)
+	@$(MAKE) --no-print-directory -f scripts/checks.mk test_mode_change TEST_MODE_DESIGN=$(checks_netlist) \
+	    TEST_MODE_DIR=$(CHECKS_DIR)/test_mode_change_netlist TEST_MODE_SHIFT=1800
+
+bad_test_mode_change:
+	$(call checks_expect_fail,test_mode_change,TEST_MODE_EXIT=running \
+	    TEST_MODE_DIR=$(CHECKS_DIR)/bad_test_mode_change/run,^test_mode_change: FAIL)
 
 # Idle and capture-only power against the cancellation pass
 # Bring each window dump up to date with the final netlist

@@ -27,6 +27,8 @@ module sram_enable_monitor #(
     int run_writes [2];
     bit [1:0] bist_open = 2'b00;
     int bist_start [2];
+    int function_cycles [2] = '{0, 0};
+    int bist_cycles [2] = '{0, 0};
     string monitor_path;
 
     // Name the instance once, since %m inside the port loops names the loop block
@@ -57,6 +59,14 @@ module sram_enable_monitor #(
                     run_writes[port] += int'(a_write);
             end
 
+            // Count enabled cycles by the pins that enable them
+            if (enable[port]) begin
+                if (bist[port])
+                    bist_cycles[port]++;
+                else
+                    function_cycles[port]++;
+            end
+
             // Track BIST_EN runs
             if (bist[port] && !bist_open[port]) begin
                 bist_open[port] = 1'b1;
@@ -82,6 +92,8 @@ module sram_enable_monitor #(
                 $display("sram_bist_open %s %0d %0d %s", port ? "B" : "A", bist_start[port],
                          cycle - bist_start[port], monitor_path);
         end
+        $display("sram_cycles %0d %0d %0d %0d %s", function_cycles[0], bist_cycles[0], function_cycles[1],
+                 bist_cycles[1], monitor_path);
         $display("sram_monitor_end %0d %0d %s", runs, cycle, monitor_path);
     end
 

@@ -2,6 +2,7 @@
 # SRAM enable windows
 
 import collections
+import re
 import sys
 
 GROUP_CYCLES = 512
@@ -35,6 +36,8 @@ except OSError as problem:
 kinds = {}
 ended = set()
 runs = collections.defaultdict(list)
+open_cycles = collections.Counter()
+enabled_cycles = {}
 bist_runs = []
 reporters = set()
 bench_passed = False
@@ -51,7 +54,10 @@ for line in lines:
         port, start, length, busy, writes, name = fields[1:]
         runs[name, port].append((int(start), int(length), int(busy), int(writes)))
     elif fields[0] == "sram_open" and len(fields) == 5:
+        open_cycles[fields[4], fields[1]] += int(fields[3])
         error(f"{fields[4]} {fields[1]} enable still high at the end, since cycle {fields[2]}")
+    elif fields[0] == "sram_cycles" and len(fields) == 6:
+        enabled_cycles[fields[5]] = [int(count) for count in fields[1:5]]
     elif fields[0] in ("sram_bist", "sram_bist_open") and len(fields) == 5:
         name, port, start, length = fields[4], fields[1], int(fields[2]), int(fields[3])
         bist_runs.append((name, port, start, length, fields[0] == "sram_bist_open"))
@@ -75,6 +81,17 @@ if set(kinds) - ended:
 if not bench_passed:
     fail("the workload did not end with BENCH PASS")
 print(f"sram_enables: {len(stores)} store banks and one results SRAM monitored")
+if set(kinds) - set(enabled_cycles):
+    fail(f"{len(set(kinds) - set(enabled_cycles))} monitors gave no enable-cycle counts")
+
+
+# Order the banks by the index of their generate loop
+def bank_number(name):
+    found = re.search(r"\[(\d+)\][^\[]*$", name)
+    return int(found.group(1)) if found else -1
+
+
+stores.sort(key=lambda name: (bank_number(name), name))
 
 # BIST_EN hands the port to MBIST, which the workload never runs
 for name, port, start, length, still_open in bist_runs:
@@ -165,11 +182,38 @@ if not cancel_sweeps:
     error("the workload wrote back no CANCEL sweep")
 if not capture_words:
     error("the workload wrote no capture word")
+
+# Tabulate the enabled cycles of every port
+print("sram_enables: enabled cycles by port, MEN with BIST_EN low and BIST_MEN with BIST_EN high")
+print(f"    {'SRAM':<10} {'A MEN':>8} {'A BIST':>8} {'B MEN':>8} {'B BIST':>8}")
+for name in stores + results:
+    a_function, a_bist, b_function, b_bist = enabled_cycles[name]
+    if name in stores:
+        label = f"bank {bank_number(name)}" if bank_number(name) >= 0 else name
+        b_columns = f"{b_function:>8} {b_bist:>8}"
+    else:
+        label = "results"
+        b_columns = f"{'-':>8} {'-':>8}"
+    print(f"    {label:<10} {a_function:>8} {a_bist:>8} {b_columns}")
+totals = [sum(enabled_cycles[name][column] for name in stores + results) for column in range(4)]
+print(f"    {'all':<10} {totals[0]:>8} {totals[1]:>8} {totals[2]:>8} {totals[3]:>8}")
+
+# Hold the counts to the enable runs, since both come from the same samples
+window_errors = len(errors)
+for name in stores + results:
+    a_function, a_bist, b_function, b_bist = enabled_cycles[name]
+    for port, counted in (("A", a_function + a_bist), ("B", b_function + b_bist)):
+        in_runs = sum(length for _, length, _, _ in runs[name, port]) + open_cycles[name, port]
+        if counted != in_runs:
+            error(f"{name} {port} counts {counted} enabled cycles but its runs hold {in_runs}")
+
 print(f"FIGURE sram_enable_errors {len(errors)}")
 print(f"FIGURE sram_bist_en_runs {len(bist_runs)}")
 problems = []
-if errors:
-    problems.append(f"{len(errors)} enable windows out of place")
+if window_errors:
+    problems.append(f"{window_errors} enable windows out of place")
+if len(errors) > window_errors:
+    problems.append(f"{len(errors) - window_errors} cycle counts that disagree with their enable runs")
 if bist_runs:
     problems.append(f"{len(bist_runs)} BIST_EN runs in a workload without MBIST")
 if problems:
