@@ -193,7 +193,7 @@ the falling-edge head.
      - low
      - entering test mode with the clocks running cuts a 0.6 ns runt pulse on the front-end clock, and leaving it with ``rst_n`` high hands the core reset to scan-loaded synchronizer state
      - ``test_mode`` changes only with ``rst_n`` low and the clocks stopped, and ``rst_n`` stays low for the minimum reset length after it falls
-     - tester rule, no testbench run yet
+     - tester rule; ``make test_mode_change`` follows it on the RTL and on the final netlist and passes 17 checks with no unknown output, and leaving test mode with ``rst_n`` high and the clock running fails 6 of them on the RTL. The runt pulse itself is not visible in a zero-delay simulation
    * - CR-7
      - low
      - ``fe_en`` reaches its pad 8.84 ns after the ``clk`` pad edge at the slow corner, after the 8.333 ns capture cycle, yet only ``scan_out`` and ``spi_miso`` were named as unstrobed in capture

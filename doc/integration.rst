@@ -57,12 +57,12 @@ no bond pad.
 Supply current
 ~~~~~~~~~~~~~~
 
-The figures below are those of the power report of the third-pass layout
-(power document, Results: ECO database of the flow scripts of commit 973618d,
+The figures below are those of the power report of the ECO database of the
+flow of commit c066da5 (power document, Results,
 with its typical and slow parasitics and the workload testbench simulated on
 that netlist).
 
-.. list-table:: Supply current in mA, third-pass layout, ECO database
+.. list-table:: Supply current in mA, ECO database of commit c066da5
    :header-rows: 1
 
    * - window
@@ -70,20 +70,20 @@ that netlist).
      - core VDD, 1.08 V, slow
      - I/O, typical
    * - cancellation pass, group A
-     - 81.09
-     - 74.57
+     - 81.38
+     - 74.83
      - 0.014
    * - cancellation pass, group B
-     - 80.92
-     - 74.41
+     - 81.26
+     - 74.71
      - 0.014
    * - idle, host polling
-     - 1.82
-     - 1.72
+     - 1.88
+     - 1.77
      - 0.014
    * - capture only
-     - 2.31
-     - 2.16
+     - 2.37
+     - 2.21
      - 0.014
 
 The board must supply about 81 mA on the core VDD at 1.20 V during a
@@ -359,9 +359,9 @@ Scan chains
 ~~~~~~~~~~~
 
 Four chains run from ``scan_in[n]`` to ``scan_out[n]``, with all their pads on
-the north side. In the third-pass netlist chains 0 and 2 hold 1,779 flops and
+the north side. In the netlist of commit c066da5 chains 0 and 2 hold 1,779 flops and
 chains 1 and 3 hold 1,780, and ``make scan_shift`` passes through all four (run
-record "Third pass: closure by class on the fixed outline"). The flow's
+record "ECO closure of the last misses"). The flow's
 scan stitch step writes the exact list, each flop in order from ``scan_in`` to
 ``scan_out``, to ``build/flow/scan_chains.txt``. ``make views`` does not copy it
 into ``build/handoff/``, so take it from the same flow run as the hand-off
@@ -394,7 +394,11 @@ The specification gives no run time for MBIST. The testbench's ``mbist`` run
 measured 5,107 ``clk`` cycles (42.6 us at 8.333 ns) from the end of the
 MBIST_START write frame to ``irq``, on the RTL of commit 5bc0882 with both the
 project's and the PDK's SRAM models (run record "Testbench runs on the PDK SRAM
-models"). It was not measured on a netlist. MBIST overwrites the sample store
+models"). On the final netlist of commit c066da5 with the PDK's SRAM models,
+``make mbist_netlist`` gave the same 5,107 cycles, BIST_EN high on all 17
+SRAM ports for 5,122 cycles and the full March C- access count of every SRAM,
+and ``make mbist_fault_netlist`` found both injected stuck bits with the
+project's models (run record "ECO closure of the last misses"). MBIST overwrites the sample store
 and the results SRAM, so read any results that you need before you start it.
 
 Board loads
@@ -430,10 +434,10 @@ MISO line with other devices only through a buffer on the board. The
 Open items
 ----------
 
-Each item below stands in the sign-off pending list with its figure, for the
-third-pass layout of the committed flow (ECO database of commit d9c56a4, whole
-sign-off run with SIGNOFF OPEN). Setup, hold, DRC, LVS and IR drop are met on
-that layout.
+The one item below stands in the sign-off pending list, for the ECO database
+of the flow of commit c066da5 (whole sign-off run with SIGNOFF OPEN). Setup,
+hold, port skew, clock slew, the electrical limits, DRC, LVS and IR drop are
+met on that layout.
 
 .. list-table::
    :header-rows: 1
@@ -441,21 +445,13 @@ that layout.
    * - item
      - figure
      - status
-   * - ``sheetra_chip:clocks:*``
-     - ``u_spi_slave.u_frame_guard`` 1.502 ns before the mean ``clk`` arrival
-       in shift at the slow corner (bar 1.5 ns)
-     - open
-   * - ``sheetra_chip:electrical:*``
-     - four SRAM clock pins of bank 0 at 0.613 ns of slew (limit 0.595 ns),
-       one net at 305.8 fF (limit 300 fF)
-     - open
    * - ``sheetra_chip:routing:top_layer``
      - the 24 signal pad nets show on TopMetal2 only at the kit's pad pins and
        bond pads, and the own routing-layer check finds no routed wire above
        Metal5
      - fault of the sign-off command, unchanged with signoff 1.6d
 
-None of these items changes a pin, a supply or a board rule in these notes.
+This item does not change a pin, a supply or a board rule in these notes.
 
 Hand-off views
 --------------
@@ -463,10 +459,10 @@ Hand-off views
 ``make views`` builds every view from a clean checkout into ``build/handoff/``,
 writing them from the ECO database (rules in ``flow/views.mk``). From a clean
 checkout it first runs the whole flow up to the ECO stream with seal ring and
-fill. That took 2 hours 3 minutes at 8 threads for the third-pass layout
-(global route 13 minutes, detailed route 27, the two ECO rounds 23 and the ECO
-stream and fill 40, run record "Third pass: closure by class on the fixed
-outline"). The views themselves take about a minute once the ECO database
+fill. From a fresh clone that took 2 hours 10 minutes at 8 threads for the
+layout of commit c066da5 (placement 4 minutes, tree 12, global route 17,
+detailed route 28, the two ECO rounds 24 and the ECO stream and fill 41, run
+record "ECO closure of the last misses"). The views themselves take about a minute once the ECO database
 exists.
 
 .. list-table::

@@ -53,17 +53,16 @@ first brings the window dumps up to date with the netlist of that database.
 Results
 -------
 
-The report of the third-pass layout (ECO database of the flow scripts of commit
-973618d, with its nominal and slow parasitics and the workload dumps of that
-netlist) reads:
+The report of the ECO database of the flow scripts of commit c066da5, with its
+nominal and slow parasitics and the workload dumps of that netlist, reads:
 
 .. code-block:: text
 
-    Power report of the third back end, ECO database (flow scripts of commit 973618d)
+    Power report of the ECO database (flow scripts of commit c066da5)
 
     Database   build/flow/eco.odb
     Parasitics build/flow/eco_nominal.spef (typical), build/flow/eco_slow.spef (slow)
-    Activity   build/checks_third/workload, scope sheetra_tb/dut
+    Activity   build/checks_c/workload, scope sheetra_tb/dut
       cancel    cancellation pass, group A   4434526.6 to 4438259.8 ns (3.7 us), 100.0% of pins annotated
       cancel_b  cancellation pass, group B   4438793.1 to 4442526.3 ns (3.7 us), 100.0% of pins annotated
       idle      idle, host polling           29603.0 to 58853.0 ns (29.2 us), 100.0% of pins annotated
@@ -74,36 +73,36 @@ netlist) reads:
 
     Power in mW at the typical (1.20 V, 25 C) corner
     Window     Clock tree  Registers      Logic  Std cells      SRAMs       Pads      Total
-    cancel        19.806     23.528     15.352     58.685     38.617      0.046     97.348
-    cancel_b      19.751     23.571     15.164     58.486     38.621      0.046     97.151
-    idle           1.666      0.506      0.012      2.183      0.003      0.046      2.232
-    capture        2.017      0.712      0.034      2.763      0.008      0.046      2.817
+    cancel        19.989     23.532     15.515     59.036     38.617      0.047     97.700
+    cancel_b      19.939     23.571     15.379     58.889     38.621      0.047     97.556
+    idle           1.733      0.506      0.012      2.251      0.003      0.047      2.301
+    capture        2.086      0.712      0.035      2.832      0.008      0.047      2.887
 
     Power in mW at the slow (1.08 V, 125 C) corner
     Window     Clock tree  Registers      Logic  Std cells      SRAMs       Pads      Total
-    cancel        15.993     20.218     12.585     48.796     31.737      0.040     80.574
-    cancel_b      15.948     20.260     12.414     48.622     31.740      0.040     80.401
-    idle           1.395      0.427      0.032      1.853      0.003      0.040      1.896
-    capture        1.676      0.594      0.050      2.320      0.008      0.040      2.368
+    cancel        16.139     20.223     12.718     49.080     31.737      0.041     80.858
+    cancel_b      16.098     20.262     12.589     48.949     31.740      0.041     80.729
+    idle           1.451      0.427      0.032      1.910      0.003      0.041      1.953
+    capture        1.732      0.594      0.051      2.377      0.008      0.041      2.426
 
     Standard-cell power against the cancellation pass
     Window     typical, group A  typical, group B  slow, group A  slow, group B
-    idle                 3.72%            3.73%            3.80%            3.81%
-    capture              4.71%            4.72%            4.75%            4.77%
+    idle                 3.81%            3.82%            3.89%            3.90%
+    capture              4.80%            4.81%            4.84%            4.86%
 
     Flops behind clock gates: 7027 of 7118, 98.72% (gated_flops)
 
     Supply current in mA (core VDD carries cells and SRAMs, I/O carries the pads)
     Window     core, typical 1.20 V  I/O, typical 3.3 V  core, slow 1.08 V  I/O, slow 3.0 V
-    cancel                  81.09               0.014               74.57               0.013
-    cancel_b                80.92               0.014               74.41               0.013
-    idle                     1.82               0.014                1.72               0.013
-    capture                  2.31               0.014                2.16               0.013
+    cancel                  81.38               0.014               74.83               0.014
+    cancel_b                81.26               0.014               74.71               0.014
+    idle                     1.88               0.014                1.77               0.014
+    capture                  2.37               0.014                2.21               0.014
 
 Against the specification's power targets, at the typical corner with group A
 as full load:
 
-.. list-table:: Third-pass layout, ECO database
+.. list-table:: ECO database of commit c066da5
    :header-rows: 1
 
    * - Target
@@ -111,10 +110,10 @@ as full load:
      - Measured
    * - Idle standard-cell power
      - at most 12% of full load
-     - 3.72%
+     - 3.81%
    * - Capture-only standard-cell power
      - at most 20% of full load
-     - 4.71%
+     - 4.80%
    * - Flops behind clock gates
      - at least 92%
      - 98.72%

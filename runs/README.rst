@@ -159,3 +159,23 @@ this table.
      - 0 (DRC deck, main, extra and density rules)
      - 1,022,921
      - third_pass.rst, signoff.csv
+   * - ECO closure: flow from a fresh clone, new ECO stage
+     - c066da5 (databases up to the finish stage byte-identical to d9c56a4)
+     - ECO stream with seal ring and fill
+     - +0.237 (sign-off), +0.075 (flow)
+     - 0.0
+     - +0.059 (sign-off), +0.040 (flow)
+     - 0
+     - 0 (router)
+     - 1,025,702
+     - eco_closure.rst
+   * - whole sign-off run with ``--record``: ECO database of the fresh-clone run
+     - c066da5
+     - SIGNOFF OPEN, 28 checks passed, only the routing 'tool:' row open
+     - +0.237 (sign-off)
+     - 0.0
+     - +0.059 (sign-off)
+     - 0
+     - 0 (DRC deck, main, extra and density rules)
+     - 1,025,702
+     - eco_closure.rst, signoff.csv

@@ -248,6 +248,12 @@ causes above are gone. The maps of each rail are in the check's folder
 in runs/ (ir_vdd.png, ir_vss.png). Sign-off's own IR figure for this layout is
 in the run record "Third pass".
 
+On the ECO database of the flow of commit c066da5 the check gives VDD 0.865%
+and 0.825% and VSS 0.500% and 0.489% for groups A and B at 1.25 times the
+power, with the worst VDD node at the mixer clock buffer
+``clkbuf_3_1_0_u_core.u_datapath.u_mixers.mix_clk`` (1253.72, 1421.73 um).
+The maps in runs/ are now those of that run.
+
 Not run
 -------
 

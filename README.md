@@ -13,31 +13,21 @@ that the host loaded over SPI is done. The die is 2.805 x 2.805 mm with a
 
 ## Status
 
-The chip is **not signed off**. No run has given SIGNOFF PASS, and every item
-that is open stands in `signoff/pending` with its figure and cause. The RTL is
-frozen at commit 4134c7d.
+The chip is **not signed off**, because the whole sign-off run ends in SIGNOFF
+OPEN, not SIGNOFF PASS. Every check passes except one item that the sign-off
+command cannot judge for a padded chip: it counts the kit's pad pins and bond
+pads on TopMetal2 as routing above Metal5. That item stands in
+`signoff/pending` as a 'tool:' row, and the own `routing_layers` check, which
+measures the routed wires, passes in its place. The RTL is frozen at commit
+4134c7d.
 
-Every figure below comes from the **third-pass layout** of the committed flow,
-commit d9c56a4, on the fixed 2,805 um outline: its ECO database and filled
-stream. The whole `signoff run --record` (every check, mode and corner) was
-made on it and ended in SIGNOFF OPEN with 26 checks passed, the open ones all
-on the pending list (runs/third_pass.rst; figures in runs/signoff.csv). Setup
-and hold are met in every mode and corner, DRC and LVS are clean, and every own
-check passes. What stays open:
-
-- one register (`u_frame_guard`, on the short ungated branch) 1.502 ns from
-  the mean `clk` arrival in shift, 2 ps over the 1.5 ns port-skew bar
-- four SRAM clock pins of bank 0 at 0.613 ns of slew (limit 0.595 ns) and one
-  net at 305.8 fF (limit 300 fF)
-- the routing top-layer item, a 'tool:' row: sign-off counts the kit's pad pins
-  and bond pads on TopMetal2, while the own `routing_layers` check finds no
-  routed wire above Metal5
-
-The layout of commit 973618d, which shares this placement and differs from the
-tree stage on, had
-its own whole run (SIGNOFF OPEN, 26 passed) and left the port skew of a chain
-head and 301 ps of clock slew open (runs/third_pass.rst). The picture above is
-the routed database of commit d9c56a4 before the ECO stage.
+Every figure below comes from the layout of the committed flow at commit
+c066da5, built from a fresh clone with an empty `build/`, and its ECO database
+and filled stream. Up to the finish stage that build was byte-identical to the
+previous layout (commit d9c56a4), so only the ECO stage differs. The whole
+`signoff run --record` (every check, mode and corner) ended in SIGNOFF OPEN
+with 28 checks passed and only `routing` open (runs/eco_closure.rst; figures
+in runs/signoff.csv). The picture above is that ECO database.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -48,28 +38,41 @@ the routed database of commit d9c56a4 before the ECO stage.
 | mutants | 85% of all, 70% in control | 27 of 30, 18 of 20 | whole run |
 | gate simulation | synthesized and final netlist | 24 of 24 items | whole run |
 | equivalence, RTL match, structure, crossings | clean | pass | whole run |
-| setup, every mode, slow corner | no negative slack | +0.192 ns | whole run |
+| setup, every mode, slow corner | no negative slack | +0.237 ns | whole run |
 | hold, every mode, slow and fast corners | no negative slack | +0.059 ns | whole run |
-| flow's own final slack | 50 ps setup, 20 ps hold | -0.020 ns setup (missed), +0.042 ns hold | ECO stage report |
+| flow's own final slack | 50 ps setup, 20 ps hold | +0.075 ns setup, +0.040 ns hold | ECO stage report |
 | port budgets against the clock pad | the specification's budgets | pass (`sdc`) | whole run |
-| port skew | 0.5 ns from the mean (1.5 ns in shift) | within 0.5 ns in func and capture, 1.502 ns in shift | whole run, open |
+| port skew | 0.5 ns from the mean (1.5 ns in shift) | 0.433 ns in capture, 0.169 ns in func (`clk`), 1.397 ns in shift | whole run |
 | clock slew at register pins | 150 ps at the typical corner | 126 ps | whole run |
-| slew, load, fanout | tool limits | 4 slew and 1 load misses, no fanout miss | whole run, open |
+| slew, load, fanout | tool limits | no miss; worst load 284.4 fF of 300 fF | whole run |
 | placement, macros, grid, antennas | clean | pass | whole run |
 | routing layers | signal routing on Metal1 to Metal5 | no routed wire above Metal5 outside the pads | `make routing_layers`; sign-off's item open as a `tool:` row |
 | DRC and LVS | no marker | DRC clean (main, extra and density rules), LVS 25 of 25 | whole run |
 | static IR drop, sign-off | 1.6% per rail at the pass's power | VDD 0.691%, VSS 0.444% | whole run |
-| static IR drop, own check | 2% per rail at 1.25 times, each half of the pass | VDD 0.864% and 0.824%, VSS 0.499% and 0.488% (groups A and B); sign-off's VSS scaled to 1.25 times is 0.555% | `make ir_drop` |
+| static IR drop, own check | 2% per rail at 1.25 times, each half of the pass | VDD 0.865% and 0.825%, VSS 0.500% and 0.489% (groups A and B); sign-off's VDD scaled to 1.25 times is 0.864% | `make ir_drop` |
 | die area | at most 7,868,025 um2 | 7,868,025 um2 (2,805 um square) | whole run, goal |
 | utilization at the floorplan | 53%, within a point | 52.7% | `make check-floorplan` |
 | flops behind clock gates | at least 92% | 98.72% | `make gated_flops` |
-| idle and capture-only power | at most 12% and 20% of full load | 3.72% and 4.71% of 58.7 mW of standard-cell power | `make power_ratios`, doc/power.rst |
-| SRAM enables in a netlist simulation | only in a pass or capture | no enable outside its window, no BIST enable in the workload | `make sram_enables` |
+| idle and capture-only power | at most 12% and 20% of full load | 3.81% and 4.80% of 59.0 mW of standard-cell power | `make power_ratios`, doc/power.rst |
+| SRAM enables in a netlist simulation | only in a pass or capture | no enable outside its window, no BIST enable in the workload; 11,264 A-port and 1,024 B-port cycles in each bank, 551 in the results SRAM | `make sram_enables` |
+| MBIST on the final netlist | passes with the kit's SRAM models, finds faults | pass in 5,107 cycles from MBIST_START to `irq`; both stuck bits found with the own models | `make mbist_netlist mbist_fault_netlist` |
+| test-mode change rule (design review CR-6) | clean start after test mode | 17 of 17 checks, no unknown output, RTL and netlist | `make test_mode_change test_mode_change_netlist` |
 | control outputs after reset (four-state) | none unknown | none unknown in 421 cycles, RTL and netlist | `make reset_xstate` |
 | scan shift through every chain | every chain | 4 chains of 1,779 and 1,780 flops pass | `make scan_shift` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation | `make tm2_spacing` |
 | bond pads on their slots | the specification's slot rule | 44 of 44 within 0.001 um | `make check_pinout` |
-| placed cells | about 31,000 (estimate) | 63,274 placed, 47,212 synthesized | whole run |
+| placed cells | about 31,000 (estimate) | 63,444 placed, 47,212 synthesized | whole run |
+
+What stays open or unchecked:
+
+- the routing top-layer item, a 'tool:' row, tried again with signoff 1.6d
+- the flow times with the kit's standard-cell Liberty (revision 0.1.4), while
+  sign-off reads the OpenROAD platform's copy (revision 0.1.3); on the same
+  parasitics the flow is the more pessimistic, by 0.24 ns on the worst NCO path
+- the global-route estimate is about 0.36 ns more pessimistic than the routed
+  extraction (runs/rc_calibration.rst) and was not calibrated again
+- the netlist workload simulation probably loses its first SPI frame to a
+  Verilator initial-value effect on `u_frame_guard` (runs/eco_closure.rst)
 
 The own checks were run on the same ECO database with `make own-checks`,
 `make package-checks` and `make check-floorplan`. Their bad inputs
@@ -88,17 +91,17 @@ hierarchy to run.
 
 ## Release 1.0
 
-Version 1.0 hands off the third-pass layout of commit d9c56a4, whose figures
+Version 1.0 hands off the layout of the flow at commit c066da5, whose figures
 are given above. It is **not signed off**, so `signoff run --release` was not
-run: the release bars admit no open item, and three checks are open.
+run: the release bars admit no open item, and the routing item is open.
 
 To rebuild every hand-off view from a clean checkout, run `make views`. It
 first runs the whole flow up to the ECO stream (synthesis, floorplan, power
 grid, placement, clock tree, global and detailed route, finish, two ECO
-rounds, stream with seal ring and fill), which took 2 hours 3 minutes at 8
-threads for this layout: placement 5 minutes, clock tree 11, global route 13,
-detailed route 27, the ECO rounds 23 and the ECO fill 40. The views take about
-a minute more and land in `build/handoff/`:
+rounds, stream with seal ring and fill), which took 2 hours 10 minutes at 8
+threads from a fresh clone: placement 4 minutes, clock tree 12, global route
+17, detailed route 28, the ECO rounds 24 and the ECO fill 41. The views take
+about a minute more and land in `build/handoff/`:
 
 | file | view |
 |---|---|
@@ -111,10 +114,9 @@ a minute more and land in `build/handoff/`:
 
 Every view but the GDS names the commit in its first line. A view is written
 again only when its inputs change, so delete `build/handoff/` to stamp the
-current commit. A full `make signoff` adds the whole sign-off run (about an hour
-at 7 cores) and the own checks (about 35 minutes), so it takes about 3 hours
-40 minutes. The pinout document is written from the final GDS by
-`make pinout`.
+current commit. A full `make signoff` adds the whole sign-off run (about 58
+minutes at 12 jobs) and the own checks (about 50 minutes), so it takes about
+4 hours. The pinout document is written from the final GDS by `make pinout`.
 
 ## Using the repository
 
@@ -127,7 +129,7 @@ at 7 cores) and the own checks (about 35 minutes), so it takes about 3 hours
 | `make gds` | clock tree, routing, finish and the final GDS with seal ring and fill |
 | `make eco` | the two scripted ECO rounds on the routed database, with their stream and fill |
 | `make signoff` | everything from the checkout to the ECO stream, then the sign-off command, the own checks, the package checks and the floorplan check |
-| `make own-checks` | the project's own checks (scan shift, reset X, SRAM enables, power ratios, gated flops, IR drop in both halves, TopMetal2 spacing) |
+| `make own-checks` | the project's own checks (scan shift, reset X, SRAM enables, power ratios, gated flops, IR drop in both halves, TopMetal2 spacing, MBIST on the netlist, the test-mode change rule) |
 | `make package-checks` | routing layers on the routed wires and bond pads against the slot rule |
 | `make pinout` | writes doc/pinout.rst from the final GDS |
 | `make power_report` | the power of every window by group and corner (doc/power.rst) |
