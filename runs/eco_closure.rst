@@ -134,9 +134,8 @@ bank, 551 in the results SRAM, no BIST enable), power ratios (3.81% idle,
 the netlist with the PDK's SRAM models (5,107 cycles from MBIST_START to
 ``irq``) and the fault run with the own models, the test-mode change rule on
 the RTL and the netlist, routing layers, the pinout check and the floorplan
-check (52.7%). The bad inputs of the three new checks were seen to fail when
-the checks were written, on the d9c56a4 database. The older bad inputs were
-not run again.
+check (52.7%). ``make own-checks-bad package-checks-bad`` was run on this
+layout, and each of its 13 bad inputs failed with its check's own FAIL line.
 
 What failed or was not run
 --------------------------

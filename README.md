@@ -76,8 +76,8 @@ What stays open or unchecked:
 
 The own checks were run on the same ECO database with `make own-checks`,
 `make package-checks` and `make check-floorplan`. Their bad inputs
-(`make own-checks-bad package-checks-bad`) were seen to fail when the checks
-were written, and were not run again on this layout.
+(`make own-checks-bad package-checks-bad`) were run again on this layout, and
+each of the 13 cases failed with its check's own FAIL line.
 
 Cells: synthesis gave 48,179 cells without buffers at `LANES` = 8 and 44,175 at
 `LANES` = 6, so the design uses six lanes, the setting nearest the estimate of
