@@ -103,12 +103,16 @@ include tb/kit_models.mk
 
 # Sign-off
 # Everything is rebuilt from the checkout up to the ECO stream, then the sign-off
-# command judges it and the project's own checks run. Both must pass.
-THREADS ?= 8
+# command judges it while the project's own checks run beside it. Both must
+# pass. The sign-off log is shown once both have ended.
+SIGNOFF_JOBS ?= 12
 
 .PHONY: signoff
 signoff: eco picture
+	@mkdir -p $(LOG_DIR)
 	status=0; \
-	signoff run signoff/sheetra_chip.toml -j $(THREADS) || status=1; \
+	signoff run signoff/sheetra_chip.toml -j $(SIGNOFF_JOBS) > $(LOG_DIR)/signoff.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) -k own-checks package-checks check-floorplan || status=1; \
+	wait $$signoff_pid || status=1; \
+	cat $(LOG_DIR)/signoff.log; \
 	exit $$status

@@ -132,7 +132,7 @@ workload_run = $(WORKLOAD_DIR)/sim +test=workload +period_ns=8.333
 $(WORKLOAD_DIR)/sim: $(checks_cells) $(WORKLOAD_NETLIST) $(BENCH_FILES) scripts/sram_enable_monitor.sv \
     scripts/workload_trace.sv
 	@mkdir -p $(@D)
-	$(checks_verilator) --trace --trace-underscore --top-module sheetra_tb -Mdir $(@D)/obj -o ../sim $(checks_cells) \
+	$(checks_verilator) --x-initial-edge --trace --trace-underscore --top-module sheetra_tb -Mdir $(@D)/obj -o ../sim $(checks_cells) \
 	    $(checks_sram_models) $(WORKLOAD_NETLIST) $(BENCH_FILES) scripts/sram_enable_monitor.sv \
 	    scripts/workload_trace.sv > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
