@@ -179,3 +179,13 @@ this table.
      - 0 (DRC deck, main, extra and density rules)
      - 1,025,702
      - eco_closure.rst, signoff.csv
+   * - one ``make signoff`` from a fresh clone with an empty build folder
+     - 23e3771 (ECO database byte-identical to c066da5)
+     - ECO stream with seal ring and fill, sign-off command and own checks: SIGNOFF OPEN, 29 checks passed, only the routing 'tool:' row open, every own check passed
+     - +0.237 (sign-off), +0.075 (flow)
+     - 0.0
+     - +0.059 (sign-off), +0.040 (flow)
+     - 0
+     - 0 (DRC deck, main, extra and density rules)
+     - 1,025,702
+     - clean_signoff.rst

@@ -13,44 +13,44 @@ that the host loaded over SPI is done. The die is 2.805 x 2.805 mm with a
 
 ## Status
 
-The chip is **not signed off**, because the whole sign-off run ends in SIGNOFF
-OPEN, not SIGNOFF PASS. Every check passes except one item that the sign-off
-command cannot judge for a padded chip: it counts the kit's pad pins and bond
-pads on TopMetal2 as routing above Metal5. That item stands in
-`signoff/pending` as a 'tool:' row, and the own `routing_layers` check, which
-measures the routed wires, passes in its place. The RTL is frozen at commit
-4134c7d.
+The chip is **not signed off**, because sign-off ends in SIGNOFF OPEN, not
+SIGNOFF PASS. Every check passes except one item that the sign-off command
+cannot judge for a padded chip: it counts the kit's pad pins and bond pads on
+TopMetal2 as routing above Metal5. That item stands in `signoff/pending` as a
+'tool:' row, and the own `routing_layers` check, which measures the routed
+wires, passes in its place. The RTL is frozen at commit 4134c7d.
 
-Every figure below comes from the layout of the committed flow at commit
-c066da5, built from a fresh clone with an empty `build/`, and its ECO database
-and filled stream. Up to the finish stage that build was byte-identical to the
-previous layout (commit d9c56a4), so only the ECO stage differs. The whole
-`signoff run --record` (every check, mode and corner) ended in SIGNOFF OPEN
-with 28 checks passed and only `routing` open (runs/eco_closure.rst; figures
-in runs/signoff.csv). The picture above is that ECO database.
+Every figure below comes from one `make signoff` run on a fresh clone of
+commit 23e3771 with an empty `build/` (runs/clean_signoff.rst). It rebuilt the
+chip from the RTL to the ECO stream with seal ring and fill in 1 hour 58
+minutes at 8 threads, then ran the sign-off command and the own checks side by
+side, and ended with exit status 0 after 2 hours 51 minutes. The sign-off
+command gave SIGNOFF OPEN with 29 checks passed, `record` among them, and only
+`routing` open. Every own check passed. Its ECO database is byte-identical
+to that of commit c066da5, and the picture above shows it.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| pass length | at most 1,030 cycles | 1,024 cycles | bench `workload`, whole run |
-| testbench on RTL | every run passes | 12 of 12 runs, 17 of 17 items | whole run |
-| testbench on the kit's SRAM models | every run passes | 11 of 11 runnable runs, logs identical to the own models; the fault run needs the own models' stuck-bit hook | `make bench-kit-models` (runs/kit_models.rst) |
-| coverage | 90% of lines and branches | 97.4% of lines, 92.1% of branches | whole run |
-| mutants | 85% of all, 70% in control | 27 of 30, 18 of 20 | whole run |
-| gate simulation | synthesized and final netlist | 24 of 24 items | whole run |
-| equivalence, RTL match, structure, crossings | clean | pass | whole run |
-| setup, every mode, slow corner | no negative slack | +0.237 ns | whole run |
-| hold, every mode, slow and fast corners | no negative slack | +0.059 ns | whole run |
+| pass length | at most 1,030 cycles | 1,024 cycles | sign-off, bench `workload` |
+| testbench on RTL | every run passes | 12 of 12 runs, 17 of 17 items | sign-off |
+| testbench on the kit's SRAM models | every run passes | 11 of 11 runnable runs, logs identical to the own models; the fault run needs the own models' stuck-bit hook | `make bench-kit-models` at an earlier commit (runs/kit_models.rst) |
+| coverage | 90% of lines and branches | 97.4% of lines, 92.1% of branches | sign-off |
+| mutants | 85% of all, 70% in control | 27 of 30, 18 of 20 | sign-off |
+| gate simulation | synthesized and final netlist | 24 of 24 items | sign-off |
+| equivalence, RTL match, structure, crossings | clean | pass | sign-off |
+| setup, every mode, slow corner | no negative slack | +0.237 ns | sign-off |
+| hold, every mode, slow and fast corners | no negative slack | +0.059 ns | sign-off |
 | flow's own final slack | 50 ps setup, 20 ps hold | +0.075 ns setup, +0.040 ns hold | ECO stage report |
-| port budgets against the clock pad | the specification's budgets | pass (`sdc`) | whole run |
-| port skew | 0.5 ns from the mean (1.5 ns in shift) | 0.433 ns in capture, 0.169 ns in func (`clk`), 1.397 ns in shift | whole run |
-| clock slew at register pins | 150 ps at the typical corner | 126 ps | whole run |
-| slew, load, fanout | tool limits | no miss; worst load 284.4 fF of 300 fF | whole run |
-| placement, macros, grid, antennas | clean | pass | whole run |
+| port budgets against the clock pad | the specification's budgets | pass (`sdc`) | sign-off |
+| port skew | 0.5 ns from the mean (1.5 ns in shift) | 0.433 ns in capture, 0.169 ns in func (`clk`), 1.397 ns in shift | sign-off |
+| clock slew at register pins | 150 ps at the typical corner | 126 ps | sign-off |
+| slew, load, fanout | tool limits | no miss; worst load 284.4 fF of 300 fF | sign-off |
+| placement, macros, grid, antennas | clean | pass | sign-off |
 | routing layers | signal routing on Metal1 to Metal5 | no routed wire above Metal5 outside the pads | `make routing_layers`; sign-off's item open as a `tool:` row |
-| DRC and LVS | no marker | DRC clean (main, extra and density rules), LVS 25 of 25 | whole run |
-| static IR drop, sign-off | 1.6% per rail at the pass's power | VDD 0.691%, VSS 0.444% | whole run |
+| DRC and LVS | no marker | DRC clean (main, extra and density rules), LVS 25 of 25 | sign-off |
+| static IR drop, sign-off | 1.6% per rail at the pass's power | VDD 0.691%, VSS 0.444% | sign-off |
 | static IR drop, own check | 2% per rail at 1.25 times, each half of the pass | VDD 0.865% and 0.825%, VSS 0.500% and 0.489% (groups A and B); sign-off's VDD scaled to 1.25 times is 0.864% | `make ir_drop` |
-| die area | at most 7,868,025 um2 | 7,868,025 um2 (2,805 um square) | whole run, goal |
+| die area | at most 7,868,025 um2 | 7,868,025 um2 (2,805 um square) | sign-off, goal |
 | utilization at the floorplan | 53%, within a point | 52.7% | `make check-floorplan` |
 | flops behind clock gates | at least 92% | 98.72% | `make gated_flops` |
 | idle and capture-only power | at most 12% and 20% of full load | 3.81% and 4.80% of 59.0 mW of standard-cell power | `make power_ratios`, doc/power.rst |
@@ -61,23 +61,31 @@ in runs/signoff.csv). The picture above is that ECO database.
 | scan shift through every chain | every chain | 4 chains of 1,779 and 1,780 flops pass | `make scan_shift` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation | `make tm2_spacing` |
 | bond pads on their slots | the specification's slot rule | 44 of 44 within 0.001 um | `make check_pinout` |
-| placed cells | about 31,000 (estimate) | 63,444 placed, 47,212 synthesized | whole run |
+| placed cells | about 31,000 (estimate) | 63,444 placed, 47,212 synthesized | sign-off |
+
+Rows marked "sign-off" come from the sign-off command in that run, and the
+others from the own checks that ran beside it, except the kit-model row.
 
 What stays open or unchecked:
 
 - the routing top-layer item, a 'tool:' row, tried again with signoff 1.6d
+  on this layout
 - the flow times with the kit's standard-cell Liberty (revision 0.1.4), while
   sign-off reads the OpenROAD platform's copy (revision 0.1.3); on the same
   parasitics the flow is the more pessimistic, by 0.24 ns on the worst NCO path
 - the global-route estimate is about 0.36 ns more pessimistic than the routed
   extraction (runs/rc_calibration.rst) and was not calibrated again
-- the netlist workload simulation probably loses its first SPI frame to a
-  Verilator initial-value effect on `u_frame_guard` (runs/eco_closure.rst)
+- five mutants survive the testbench (three of 30 and two of the 20 in
+  control logic); the mutants check passes its bars
 
-The own checks were run on the same ECO database with `make own-checks`,
-`make package-checks` and `make check-floorplan`. Their bad inputs
-(`make own-checks-bad package-checks-bad`) were run again on this layout, and
-each of the 13 cases failed with its check's own FAIL line.
+The netlist workload behind the SRAM-enable, power and IR checks is built with
+Verilator's `--x-initial-edge` from commit 23e3771 on. Without it the first
+SPI frame after reset was lost in simulation, which a probe showed; the
+figures did not change (runs/clean_signoff.rst). The bad inputs of the own
+and package checks (`make own-checks-bad package-checks-bad`) were run on this
+layout at commit c066da5, and each of the 13 cases failed with its check's own
+FAIL line. The two `sram_enables` cases were run again with the new build and
+still fail.
 
 Cells: synthesis gave 48,179 cells without buffers at `LANES` = 8 and 44,175 at
 `LANES` = 6, so the design uses six lanes, the setting nearest the estimate of
@@ -91,16 +99,17 @@ hierarchy to run.
 
 ## Release 1.0
 
-Version 1.0 hands off the layout of the flow at commit c066da5, whose figures
-are given above. It is **not signed off**, so `signoff run --release` was not
-run: the release bars admit no open item, and the routing item is open.
+Version 1.0 hands off the layout of the flow at commit c066da5, which commit
+23e3771 rebuilds to a byte-identical ECO database, and whose figures are given
+above. It is **not signed off**, so `signoff run --release` was not run: the
+release bars admit no open item, and the routing item is open.
 
 To rebuild every hand-off view from a clean checkout, run `make views`. It
 first runs the whole flow up to the ECO stream (synthesis, floorplan, power
 grid, placement, clock tree, global and detailed route, finish, two ECO
-rounds, stream with seal ring and fill), which took 2 hours 10 minutes at 8
-threads from a fresh clone: placement 4 minutes, clock tree 12, global route
-17, detailed route 28, the ECO rounds 24 and the ECO fill 41. The views take
+rounds, stream with seal ring and fill), which took 1 hour 58 minutes at 8
+threads from a fresh clone: placement 4 minutes, clock tree 11, global route
+13, detailed route 25, the ECO rounds 23 and the ECO fill 40. The views take
 about a minute more and land in `build/handoff/`:
 
 | file | view |
@@ -114,9 +123,9 @@ about a minute more and land in `build/handoff/`:
 
 Every view but the GDS names the commit in its first line. A view is written
 again only when its inputs change, so delete `build/handoff/` to stamp the
-current commit. A full `make signoff` adds the whole sign-off run (about 58
-minutes at 12 jobs) and the own checks (about 50 minutes), so it takes about
-4 hours. The pinout document is written from the final GDS by `make pinout`.
+current commit. A full `make signoff` adds the sign-off command (53 minutes
+at 12 jobs) with the own checks running beside it, so it takes about 3 hours.
+The pinout document is written from the final GDS by `make pinout`.
 
 ## Using the repository
 
@@ -128,7 +137,7 @@ minutes at 12 jobs) and the own checks (about 50 minutes), so it takes about
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make gds` | clock tree, routing, finish and the final GDS with seal ring and fill |
 | `make eco` | the two scripted ECO rounds on the routed database, with their stream and fill |
-| `make signoff` | everything from the checkout to the ECO stream, then the sign-off command, the own checks, the package checks and the floorplan check |
+| `make signoff` | everything from the checkout to the ECO stream, then the sign-off command with the own checks, the package checks and the floorplan check beside it |
 | `make own-checks` | the project's own checks (scan shift, reset X, SRAM enables, power ratios, gated flops, IR drop in both halves, TopMetal2 spacing, MBIST on the netlist, the test-mode change rule) |
 | `make package-checks` | routing layers on the routed wires and bond pads against the slot rule |
 | `make pinout` | writes doc/pinout.rst from the final GDS |
