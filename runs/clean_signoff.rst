@@ -126,5 +126,6 @@ What stays open or was not run
   same 24 pad nets at their bond pads on TopMetal2.
 * ``signoff run --release`` was not run, because an item is open.
 * The global-route estimate was not calibrated again.
-* The mutants check passes with 27 of 30 and 18 of 20 killed. Its five
-  survivors had no better test at this commit.
+* The mutants check passes with 27 of 30 and 18 of 20 caught. Its five
+  survivors change nothing at the ports in legal use, by the reasoning and
+  runs in runs/mutants.rst, so no better test was found.

@@ -76,7 +76,10 @@ What stays open or unchecked:
 - the global-route estimate is about 0.36 ns more pessimistic than the routed
   extraction (runs/rc_calibration.rst) and was not calibrated again
 - five mutants survive the testbench (three of 30 and two of the 20 in
-  control logic); the mutants check passes its bars
+  control logic), and the mutants check passes its bars; none changes what
+  the ports show in legal use, by reasoning over the RTL and 60 bench runs
+  with identical logs, so no better test was found (runs/mutants.rst); no
+  formal proof was run
 
 The netlist workload behind the SRAM-enable, power and IR checks is built with
 Verilator's `--x-initial-edge` from commit 23e3771 on. Without it the first
