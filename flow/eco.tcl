@@ -35,8 +35,34 @@ set block [ord::get_db_block]
 foreach corner {slow fast} {
     read_spef -corner $corner $flow_dir/${eco_input}_$corner.spef
 }
+# Nets whose extracted wires fall apart
+# The extractor builds each net's resistor tree from the router's wire. On the
+# release 1.1 layout the wire of one spare tie net came out of it in two parts
+# (the tie cell's pin alone in one), although the wire is whole. The timer
+# lists such nets as partially annotated. Their wires are routed again below.
+proc partial_parasitic_nets {} {
+    tee -variable report {report_parasitic_annotation -report_unannotated}
+    set nets {}
+    set partial 0
+    foreach line [split $report \n] {
+        if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+            set partial 1
+        } elseif {[regexp {^Found } $line]} {
+            set partial 0
+        } elseif {$partial && [regexp {^ (\S+)$} $line -> name]} {
+            set net [[sta::sta_to_db_pin [sta_pins $name]] getNet]
+            if {$net ne "NULL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]
+set partial_before [partial_parasitic_nets]
+puts "ECO: [llength $partial_before] nets with partial parasitics in the input"
 set setup_before [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
 puts [format "ECO: %s to %s, starting from setup WNS %.3f ns, hold WNS %.3f ns" $eco_input $eco_output $setup_before $hold_before]
@@ -164,6 +190,57 @@ foreach violator [load_violators $load_share $load_limits] {
     incr load_fixes
 }
 puts "ECO: $load_fixes drivers relieved of load"
+
+# Buffer slow drivers on failing paths that sizing cannot help
+# The kit has one drive of nand3, nand4, a221oi and some others, so sizing
+# leaves such a gate as it is. On the release 1.1 layout the NCO carry chain
+# had an sg13g2_nand3_1 driving 96 fF of wire to a buffer placed by the
+# loads: a 1.31 ns edge and 1.5 ns of delay on a path that missed by 0.92 ns.
+# Each data output on a path within the setup margin whose slow-corner edge
+# exceeds slow_edge, and whose cell has no larger drive that the flow may
+# use, gets a buffer beside it (delay cells, slow by design, are left out) that takes all its loads. The buffer's gain
+# shows only once the net is routed again.
+set slow_edge 0.5
+set slow_fixes 0
+set slow_pins {}
+set sizable {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[$master isPad] || [$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]] ||
+        [string match *dlygate* $master_name]} continue
+    if {![dict exists $sizable $master_name]} {
+        set larger 0
+        if {[regexp {^(.*_)([0-9]+)$} $master_name -> stem drive]} {
+            foreach step {2 4 8} {
+                set candidate $stem[expr {$drive * $step}]
+                if {[dict exists $load_limits $candidate] && [lsearch -exact $dont_use_cells $candidate] < 0} {
+                    set larger 1
+                }
+            }
+        }
+        dict set sizable $master_name $larger
+    }
+    if {[dict get $sizable $master_name]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        if {[catch {sta_pins [$inst getName]/[[$iterm getMTerm] getName]} pin] ||
+            [llength [get_property $pin clocks]]} continue
+        if {[get_property $pin slack_max] < $setup_margin && [get_property $pin slew_max] > $slow_edge} {
+            dict set slow_pins [get_full_name $pin] $pin
+        }
+    }
+}
+dict for {name pin} $slow_pins {
+    set edge [get_property $pin slew_max]
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [pin_location $pin] \
+        -buffer_name slow_buffer_$slow_fixes -net_name slow_buffer_$slow_fixes
+    puts [format "ECO: buffer beside %s for a %.3f ns edge, now %.3f ns" $name $edge [get_property $pin slew_max]]
+    incr slow_fixes
+}
+puts "ECO: $slow_fixes slow drivers buffered"
 
 # Give SRAM clock pins a buffer of their own where their edge is slow
 # A bank gate drives its SRAM's clock pins together with the first buffers of
@@ -295,11 +372,24 @@ leave_test_view
 # branch than its capture register, as in the NCO accumulator. Each capture
 # register that still misses gets delay cells ahead of its clock pin, one at a
 # time, each the longest that the worst path it launches can afford with the
-# margin and that keeps the register within the shift skew aim of the mean.
-# Port registers are left alone, because sign-off holds them to the mean
-# arrival.
+# margin. Port registers are left alone, because sign-off holds them to the
+# mean arrival.
+# In shift every register is a port register. The arrival is measured again
+# after each cell (a cell's delay into one clock pin is not its nominal one:
+# three to four cells on the release 1.1 layout put the NCO phase registers
+# 1.85 ns after sign-off's shift mean, against 1.5 ns), and a cell is added
+# only while the register stays within clock_late_aim of the shift mean with
+# clock_end_reserve left for a buffer at the end. Sign-off's shift mean lay
+# 0.19 ns before this stage's there, hence the aim below 1.5 ns. A chain whose
+# edge at the clock pin exceeds clock_end_slew at the slow corner ends with a
+# buffer, since a delay cell's slow edge broke the 150 ps clock slew limit
+# at the typical corner.
 set skew_margin $setup_margin
 set clock_delay_cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.12}
+set clock_late_aim 1.1
+set clock_end_reserve 0.15
+set clock_end_slew 0.15
+set clock_end_cell sg13g2_buf_2
 set skewed {}
 set endpoints {}
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $skew_margin] {
@@ -311,6 +401,14 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
     if {![$master isSequential] || [$master isBlock] || [string match *lgcp* [$master getName]] ||
         [$inst findITerm CLK] eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
     dict set endpoints [$inst getName] [get_property $path slack]
+}
+# The timer still reads a buffered slow driver's old wire from the input's
+# parasitics, so the paths through it look as slow as before. In a round that
+# buffered slow drivers, clock delay waits for the next round, which reads the
+# new wires, except in the last round.
+if {$slow_fixes && $eco_output ne "eco"} {
+    puts "ECO: clock delay left to the next round, which reads the wires of the $slow_fixes new buffers"
+    set endpoints {}
 }
 proc touches_port {name} {
     set inputs [sta_pins $name/D]
@@ -330,16 +428,18 @@ dict for {name slack} $endpoints {
     }
     set clock_pin [sta_pins $name/CLK]
     set output_pin [sta_pins $name/Q]
+    set shift_start [expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : $mean_arrival}]
+    set func_start [get_property $clock_pin arrival_max_rise]
     set added 0
     while {$added < 4} {
         set capture_slack [get_property [sta_pins $name/D] slack_max]
         set launch_slack [get_property $output_pin slack_max]
         if {$capture_slack >= $skew_margin} break
+        set shift_now [expr {$shift_start + [get_property $clock_pin arrival_max_rise] - $func_start}]
         set delay_cell ""
-        set shift_arrival [expr {[dict exists $arrivals $name] ? [dict get $arrivals $name] : $mean_arrival}]
         foreach {cell delay} $clock_delay_cells {
             if {$launch_slack >= $delay + $skew_margin &&
-                $shift_arrival + ($added + 1) * $delay < $mean_arrival + $shift_skew_aim} {
+                $shift_now + $delay + $clock_end_reserve < $mean_arrival + $clock_late_aim} {
                 set delay_cell $cell
                 break
             }
@@ -351,10 +451,18 @@ dict for {name slack} $endpoints {
             -buffer_name clock_skew_[llength $skewed]_$added -net_name clock_skew_[llength $skewed]_$added
         incr added
     }
+    if {$added && [get_property $clock_pin slew_max] > $clock_end_slew} {
+        set box [[[ord::get_db_block] findInst $name] getBBox]
+        insert_buffer -buffer_cell $clock_end_cell -load_pins $clock_pin \
+            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+            -buffer_name clock_skew_[llength $skewed]_end -net_name clock_skew_[llength $skewed]_end
+    }
     if {$added} {
         lappend skewed $name
-        puts [format "ECO: %d clock delay cells at %s, setup %.3f to %.3f ns, launch slack %.3f ns" $added $name \
-            $slack [get_property [sta_pins $name/D] slack_max] [get_property $output_pin slack_max]]
+        set shift_end [expr {$shift_start + [get_property $clock_pin arrival_max_rise] - $func_start}]
+        puts [format "ECO: %d clock delay cells at %s, setup %.3f to %.3f ns, launch slack %.3f ns, shift arrival %.3f ns after the mean, edge %.3f ns" \
+            $added $name $slack [get_property [sta_pins $name/D] slack_max] [get_property $output_pin slack_max] \
+            [expr {$shift_end - $mean_arrival}] [get_property $clock_pin slew_max]]
     }
 }
 puts "ECO: clock delay cells at [llength $skewed] registers"
@@ -400,6 +508,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach net $partial_before {
+    dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -437,7 +548,27 @@ write_verilog -remove_cells {sg13g2_fill_*} $flow_dir/$eco_output.v
 write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_*} $flow_dir/${eco_output}_pg.v
 
 # Extract again
+# A net whose extracted wires fall apart again is routed once more, up to
+# twice, and the views are written again.
 extract_corners $flow_dir/$eco_output
+set partial_after [partial_parasitic_nets]
+set reroutes 0
+while {[llength $partial_after] && $reroutes < 2} {
+    puts "ECO: [llength $partial_after] nets with partial parasitics, routing them again"
+    foreach net $partial_after {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route {*}$route_options
+    set drc_count [drt::detailed_route_num_drvs]
+    global_connect
+    write_db $flow_dir/$eco_output.odb
+    write_def $flow_dir/$eco_output.def
+    extract_corners $flow_dir/$eco_output
+    set partial_after [partial_parasitic_nets]
+    incr reroutes
+}
 
 # Report figures
 set figures [concat [list setup_wns_before_ns $setup_before hold_wns_before_ns $hold_before] [slack_figures] [list \
@@ -445,6 +576,9 @@ set figures [concat [list setup_wns_before_ns $setup_before hold_wns_before_ns $
     skewed_registers [llength $skewed] \
     rerouted_nets [dict size $touched] \
     drc_markers $drc_count \
+    slow_drivers_buffered $slow_fixes \
+    partial_parasitic_nets_before [llength $partial_before] \
+    partial_parasitic_nets [llength $partial_after] \
     antenna_violations $antenna_count] [cell_figures]]
 write_figures $report_dir/$eco_output.txt $figures
 puts [format "ECO: setup WNS %.3f to %.3f ns, hold WNS %.3f to %.3f ns, %d cells changed, %d DRC markers" \
