@@ -198,13 +198,21 @@ puts "ECO: $load_fixes drivers relieved of load"
 # loads: a 1.31 ns edge and 1.5 ns of delay on a path that missed by 0.92 ns.
 # Each data output on a path within the setup margin whose slow-corner edge
 # exceeds slow_edge, and whose cell has no larger drive that the flow may
-# use, gets a buffer beside it (delay cells, slow by design, are left out) that takes all its loads. The buffer's gain
-# shows only once the net is routed again.
+# use, gets a buffer beside it that takes all its loads. Delay cells, slow
+# by design, are left out. The buffer's gain shows only once the net is routed
+# again, so this runs in the first round alone, and the later rounds repair on
+# the new wires. In a trial on the release 1.1 layout a second round that
+# buffered three more drivers left its clock delay to the last round, whose
+# rerouted nets then moved two NCO paths from within the margin to -0.096 ns.
 set slow_edge 0.5
 set slow_fixes 0
 set slow_pins {}
 set sizable {}
-foreach inst [$block getInsts] {
+set slow_insts {}
+if {$eco_input eq "final"} {
+    set slow_insts [$block getInsts]
+}
+foreach inst $slow_insts {
     set master [$inst getMaster]
     set master_name [$master getName]
     if {[$master isPad] || [$master isBlock] || [$master isFiller] || [string match spare_* [$inst getName]] ||
@@ -384,7 +392,10 @@ leave_test_view
 # edge at the clock pin exceeds clock_end_slew at the slow corner ends with a
 # buffer, since a delay cell's slow edge broke the 150 ps clock slew limit
 # at the typical corner.
-set skew_margin $setup_margin
+# The step aims at skew_margin, above the setup margin, because routing the
+# touched nets again after the repair moved NCO paths by 0.17 ns or more in
+# that trial (phase[27] from within 0.07 ns of its margin to -0.096 ns).
+set skew_margin 0.15
 set clock_delay_cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.12}
 set clock_late_aim 1.1
 set clock_end_reserve 0.15
