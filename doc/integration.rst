@@ -499,6 +499,14 @@ route in detail. A flop that joins the design needs its ``CLK`` on a leaf net
 of the clock tree and its ``RESET_B`` on the reset of its domain. Time both
 again, because the flop adds a sink to the tree.
 
+After routing, read the extraction back into the timer and run
+``report_parasitic_annotation -report_unannotated``: a net listed as partially
+annotated has a wire that the extractor splits, and sign-off's parasitics
+check fails on it although the routing trace and LVS find it connected. The
+flow's ECO stage routes every such net again (destroy its wire, route in
+detail, extract again). In release 1.1 the tie net ``spare_g34_tie_2`` was
+one; routed again it extracted whole.
+
 Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill part of the free
 row sites, placed before detailed routing and fixed in place. The ECO stage
 removes and replaces only the plain fill, so the decap stays where it was

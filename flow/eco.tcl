@@ -137,7 +137,14 @@ foreach inst [$block getInsts] {
 # swaps are left out too, because they move a net to another pin of an
 # unchanged cell and would leave its old wire behind. Hold is repaired in the
 # two passes of the tree stage, functional first and then in the test view.
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.04}]
+# The last round repairs hold to 0.06 ns, since no round follows to mend
+# what routing its nets takes back: in a trial on the release 1.1 layout a
+# last round at 0.04 ns ended at +0.016 ns on the scan input of an NCO phase
+# register that it had just given a clock delay cell.
+set hold_margin [expr {$eco_output eq "eco" ? 0.06 : 0.04}]
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 set setup_margin 0.07
 
 # Remove plain fill
