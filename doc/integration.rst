@@ -536,11 +536,12 @@ met on that layout.
 
 This item does not change a pin, a supply or a board rule in these notes.
 
-The layout with spares and decap (release 1.1) is not closed. A partial
-sign-off run on its ECO database fails the clock slew (157 ps) and the shift
-port skew (1.848 ns) at the NCO ``phase`` registers, and the charge-balance
-estimate of its supply droop (12.7% per cycle) is over the 5% allowance (power
-document, Decoupling capacitance). Neither changes a pin or a board rule, but
+The layout with spares and decap (release 1.1) is not closed. In its second
+run the flow's own hold slack after the last ECO round is +0.018 ns, 2 ps
+under the flow's bar, at the scan input of ``u_nco.phase[27]`` (run record
+"Release 1.1", Second run), and the charge-balance estimate of its supply
+droop (12.7% per cycle) is over the 5% allowance (power document, Decoupling
+capacitance). Neither changes a pin or a board rule, but
 place the board's decoupling next to the core supply pads.
 
 Hand-off views

@@ -6,8 +6,109 @@ are placed after global placement, decap cells before detailed routing, and
 an own check holds every segment and via of the core grid to the kit's DC
 current-density limits. The RTL is unchanged.
 
-The run
--------
+Second run
+----------
+
+The first run (below) ended in SIGNOFF FAIL on the clock checks at the NCO
+``phase`` registers and the parasitics check on one spare tie net. Three
+changes to the ECO stage answer them. The design, the floorplan and every
+stage before the ECO are unchanged.
+
+- **Slow drivers.** The first ECO round buffers each data output on a path
+  within the setup margin whose slow-corner edge exceeds 0.5 ns and whose cell
+  has no larger drive (the kit has one drive of ``nand3``). The NCO carry
+  ``sg13g2_nand3_1`` ``_69825_``, which drove 96 fF at a 1.31 ns edge, was
+  one of five. The buffer's gain shows only once its nets are routed again, so
+  the first round leaves clock delay to the second.
+- **Clock delay.** The step now measures each register's clock arrival again
+  after every delay cell and adds one only while the register stays within
+  1.1 ns of this stage's shift mean, with 0.15 ns kept for a buffer at the end
+  of the chain. A chain whose edge at the clock pin exceeds 0.15 ns at the slow
+  corner ends with an ``sg13g2_buf_2``. It aims at 0.15 ns of setup, not
+  0.07 ns, because routing the touched nets again moves paths.
+- **Split extraction.** The stage lists the nets that the timer finds
+  partially annotated after reading the extraction
+  (``report_parasitic_annotation``), destroys their wires and routes them
+  again, and checks its own extraction the same way. ``spare_g34_tie_2`` was
+  split already in the finish stage's extraction, so the first round routed
+  it again, and it extracted whole.
+- **Last round's hold margin.** The last round repairs hold to 0.06 ns, the
+  others to 0.04 ns.
+
+Trials on the first run's routed database (a byte-identical ``final.odb``),
+each round run by hand with the stage script in a scratch folder at 8 threads,
+found the last two changes:
+
+.. list-table:: ECO rounds, flow's extraction, setup and hold WNS in ns
+   :header-rows: 1
+
+   * - script
+     - first round
+     - second round
+     - third round
+   * - commit a3e0069
+     - -0.266, +0.007
+     - -0.590, +0.036
+     - -0.096, +0.025
+   * - commit 2d553f9
+     - -0.266, +0.007
+     - -0.154, +0.008
+     - +0.062, +0.016
+   * - commit a68a97f
+     - -0.266, +0.007
+     - -0.154, +0.008
+     - +0.064, +0.018
+
+With a3e0069 the second round buffered three more slow drivers and so left
+clock delay to the last round, whose rerouted nets then moved ``phase[27]``
+and ``phase[26]`` from within the margin to -0.096 and -0.01 ns. Commit
+2d553f9 buffers slow drivers in the first round alone and aims clock delay at
+0.15 ns. Its second round gave the NCO ``phase[28..31]`` registers and two
+others one delay cell each (0.68 ns after the shift mean at most). Its second
+round also left ``u_peak.entry[*]`` at -0.154 ns behind a repair buffer
+(``fanout27421``, an ``sg13g2_buf_1`` on 192 fF of routed wire), which the
+third round sized. Its third round ended 4 ps short of the flow's hold bar, on
+the scan input of ``phase[27]``, to which the round had just given a clock
+delay cell.
+
+The clean run. A fresh clone of commit a3e0069 with an empty build folder ran
+``make signoff SIGNOFF_FLAGS=--record`` at 8 threads. While its detailed route
+ran, the clone was fast-forwarded to 2d553f9, and while its second ECO round
+ran, to a68a97f. Only ``flow/eco.tcl`` and this document changed in those
+commits, and git replaces a file rather than rewriting it, so a stage that had
+started kept reading the script it had opened. The first and second rounds
+thus ran 2d553f9's script and the third a68a97f's. A68a97f changes only the
+last round, so its script gives the first two rounds the same databases. Every
+stage before the ECO rebuilt the first run's databases byte for byte
+(``4_place.odb`` and ``final.odb`` have the same checksums), and the first
+round's database equals the trial's.
+
+The clean run's ECO rounds gave the trial's figures to the last digit::
+
+    ECO: setup WNS -0.923 to -0.266 ns, hold WNS -0.015 to 0.007 ns, 260 cells changed, 0 DRC markers
+    ECO: setup WNS -0.266 to -0.154 ns, hold WNS 0.007 to 0.008 ns, 49 cells changed, 0 DRC markers
+    ECO: setup WNS -0.154 to 0.064 ns, hold WNS 0.008 to 0.018 ns, 77 cells changed, 0 DRC markers
+
+The flow's own final slack is +0.064 ns setup, over the bar of +50 ps, and
++0.018 ns hold, 2 ps under the bar of +20 ps. The worst hold path is the scan
+input of ``u_nco.phase[27]``, fed straight from ``u_nco.freq[21]/Q`` at the
+fast corner::
+
+    1.554   data arrival time   (freq[21]/Q to phase[27]/SCD, no cell between)
+    1.536   data required time  (phase[27]/CLK at 1.689 ns behind its new delay cell)
+    0.018   slack
+
+The last round gave ``phase[27]`` its clock delay cell and then repaired hold
+(66 and 2 hold buffers in the two passes), ending at +0.060 ns on its own
+estimate, which has no wires for the nets it changed (EST-0027, wire-load
+models). It put no cell on this input, so the routed wires took 0.042 ns from
+this path. The higher margin of the last round (77 changed cells against 13
+at 0.04 ns) moved it by only 2 ps.
+The likely remedy is a round after the last clock delay, which repairs hold on
+the routed wires; it was not run in the clean run.
+
+First run
+---------
 
 A fresh clone of commit 50e4611 with an empty build folder ran
 ``make signoff SIGNOFF_FLAGS=--record``. It was stopped in the first ECO round,

@@ -22,22 +22,17 @@ wires, passes in its place. The RTL is frozen at commit 4134c7d.
 
 Release 1.1 adds decoupling capacitance, spare cells for metal-only fixes and
 a check of the grid's current density to the base layout, and it is **not
-closed**. Its run from a fresh clone (runs/release_1_1.rst) built the layout
-through a third ECO round, which ends at +0.088 ns setup and +0.041 ns hold in
-the flow's own extraction. A partial sign-off run on that ECO database passed
-setup (+0.215 ns), hold (+0.060 ns), the electrical limits, equivalence and
-structure, and failed the clock checks at the NCO `phase` registers: clock
-slew 157 ps against 150 ps, and shift port skew 1.848 ns against 1.5 ns. The
-ECO's clock delay step stacked three and four delay cells there and
-underestimated what they add. The whole sign-off command on the filled stream
-also passed LVS, power, IR and the other logic and layout checks, and failed
-`parasitics` on one spare tie net, `spare_g34_tie_2`, which the routing trace
-finds connected. Every own check passed on it, among them the new grid
-current-density check (worst 59.8% of the limit) and the floorplan check of
-the spares (1.88% of cell area, every logic cell within 137.3 um).
-DRC is clean with the decap in (4,971 s of decks against 3,151 s on release
-1.0), and the whole run ended in SIGNOFF FAIL with 26 checks passed, failed
-`parasitics` and `clocks`, and `routing` open on its 'tool:' row.
+closed**. Its first run (commit 03025f4) ended in SIGNOFF FAIL on the clock
+checks at the NCO `phase` registers and on the parasitics of one spare tie
+net. The ECO stage now buffers slow drivers that sizing cannot help, measures
+each register's clock arrival after every delay cell, and routes again the
+nets whose extraction falls apart. The second run, a fresh clone of a3e0069
+updated to 2d553f9 before its first ECO round and to a68a97f before its
+third (runs/release_1_1.rst, Second run), ends its third ECO round at +0.064 ns setup and +0.018 ns hold in the flow's
+own extraction: setup meets the flow's bar of +50 ps, hold misses its bar of
++20 ps by 2 ps, on the scan input of `u_nco.phase[27]`. Its sign-off command
+and own checks on the filled stream had not ended when this was written; the
+run record gives their result once they have.
 
 The picture above shows the release 1.1 ECO database, and
 runs/spares_decap.png marks its spare groups (red squares, with their 150 um
@@ -85,9 +80,13 @@ others from the own checks that ran beside it, except the kit-model row.
 
 What stays open or unchecked:
 
-- release 1.1's clock slew (157 ps) and shift port skew (1.848 ns) at the NCO
-  `phase` registers, from the ECO's clock delay chains
-- release 1.1's parasitics check on the spare tie net `spare_g34_tie_2`
+- release 1.1's flow hold slack: +0.018 ns against the bar of +20 ps, at the
+  scan input of `u_nco.phase[27]`, after the last ECO round gave that register
+  a clock delay cell; a round that repairs hold on the routed wires after the
+  last clock delay was not run
+- release 1.1's second run was not one `make` of one commit: the clone moved
+  from a3e0069 to 2d553f9 and a68a97f while it ran, each time before a stage
+  that reads the changed script (runs/release_1_1.rst, Second run)
 - the routing top-layer item, a 'tool:' row, tried again with signoff 1.6d
   on this layout
 - the supply droop: the decap on the die (2.05 nF) gives a charge-balance
@@ -154,7 +153,7 @@ release bars admit no open item, and the routing item is open.
 To rebuild every hand-off view from a clean checkout, run `make views`. It
 first runs the whole flow up to the ECO stream (synthesis, floorplan, power
 grid, placement with the spare groups, clock tree, global route, decap,
-detailed route, finish, two ECO rounds, stream with seal ring and fill). The
+detailed route, finish, three ECO rounds, stream with seal ring and fill). The
 views take about a minute more and land in `build/handoff/`:
 
 | file | view |
