@@ -25,7 +25,8 @@ $(eval $(call hash_rule,8_finish,$(FLOW_DIR)/7_detail_route.odb flow/8_finish.tc
 $(eval $(call hash_rule,9_gds,$(FLOW_DIR)/final.def flow/9_gds.py flow/fill.py))
 $(eval $(call hash_rule,eco1,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef flow/eco.tcl $(BACKEND_COMMON)))
 $(eval $(call hash_rule,eco2,$(FLOW_DIR)/eco1.odb $(FLOW_DIR)/eco1_slow.spef $(FLOW_DIR)/eco1_fast.spef flow/eco.tcl $(BACKEND_COMMON)))
-$(eval $(call hash_rule,eco,$(FLOW_DIR)/eco2.odb $(FLOW_DIR)/eco2_slow.spef $(FLOW_DIR)/eco2_fast.spef flow/eco.tcl $(BACKEND_COMMON)))
+$(eval $(call hash_rule,eco3,$(FLOW_DIR)/eco2.odb $(FLOW_DIR)/eco2_slow.spef $(FLOW_DIR)/eco2_fast.spef flow/eco.tcl $(BACKEND_COMMON)))
+$(eval $(call hash_rule,eco,$(FLOW_DIR)/eco3.odb $(FLOW_DIR)/eco3_slow.spef $(FLOW_DIR)/eco3_fast.spef flow/eco.tcl $(BACKEND_COMMON)))
 $(eval $(call hash_rule,eco_gds,$(FLOW_DIR)/eco.def flow/9_gds.py flow/fill.py))
 
 # Clock tree and post-tree repair
@@ -70,9 +71,10 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_gds.hash
 		{ tail -20 $(LOG_DIR)/9_fill.log; exit 1; }
 	@grep "^fill: density\|^fill: window" $(LOG_DIR)/9_fill.log
 
-# Timing ECO on the routed database, in three rounds, with its own stream
-# The third round sizes what the second round's hold buffers cost in setup on
-# paths that share a register input with a short path.
+# Timing ECO on the routed database, in four rounds, with its own stream
+# The first round buffers slow drivers, the second and third give clock delay
+# where sizing falls short, and the fourth repairs hold on the wires of the
+# third round's delay cells.
 $(FLOW_DIR)/eco1.odb: $(FLOW_DIR)/eco1.hash
 	@echo "ECO, first round"
 	ECO_INPUT=final ECO_OUTPUT=eco1 $(call RUN,eco1) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco1.log 2>&1 || \
@@ -89,9 +91,17 @@ $(FLOW_DIR)/eco2.odb: $(FLOW_DIR)/eco2.hash
 
 $(FLOW_DIR)/eco2_slow.spef $(FLOW_DIR)/eco2_fast.spef: $(FLOW_DIR)/eco2.odb
 
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
+$(FLOW_DIR)/eco3.odb: $(FLOW_DIR)/eco3.hash
 	@echo "ECO, third round"
-	ECO_INPUT=eco2 ECO_OUTPUT=eco $(call RUN,eco) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || \
+	ECO_INPUT=eco2 ECO_OUTPUT=eco3 $(call RUN,eco3) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco3.log 2>&1 || \
+		{ tail -20 $(LOG_DIR)/eco3.log; exit 1; }
+	@grep "^ECO:" $(LOG_DIR)/eco3.log
+
+$(FLOW_DIR)/eco3_slow.spef $(FLOW_DIR)/eco3_fast.spef: $(FLOW_DIR)/eco3.odb
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
+	@echo "ECO, fourth round"
+	ECO_INPUT=eco3 ECO_OUTPUT=eco $(call RUN,eco) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || \
 		{ tail -20 $(LOG_DIR)/eco.log; exit 1; }
 	@grep "^ECO:" $(LOG_DIR)/eco.log
 

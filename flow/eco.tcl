@@ -11,9 +11,9 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 
 # Load the routed database
-# The ECO runs in two rounds, from the final stage and then from the first
-# round, so that the second round repairs on extracted wires what the first
-# round's estimates missed.
+# The ECO runs in four rounds (final to eco1, eco2, eco3 and eco), each from
+# the one before, so that each round repairs on extracted wires what the
+# previous round's estimates missed.
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "final"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
 read_db $flow_dir/$eco_input.odb
@@ -137,11 +137,13 @@ foreach inst [$block getInsts] {
 # swaps are left out too, because they move a net to another pin of an
 # unchanged cell and would leave its old wire behind. Hold is repaired in the
 # two passes of the tree stage, functional first and then in the test view.
-# The last round repairs hold to 0.06 ns, since no round follows to mend
-# what routing its nets takes back: in a trial on the release 1.1 layout a
-# last round at 0.04 ns ended at +0.016 ns on the scan input of an NCO phase
-# register that it had just given a clock delay cell.
-set hold_margin [expr {$eco_output eq "eco" ? 0.06 : 0.04}]
+# The third and fourth rounds repair hold to 0.06 ns. In trials on the
+# release 1.1 layout a third and last round at 0.04 ns ended at +0.016 ns, and
+# at 0.06 ns at +0.018 ns, on the scan input of an NCO phase register to which
+# it had just given a clock delay cell: its estimate has no wires for the nets
+# it changes. A fourth round at 0.06 ns, which reads them, put three hold
+# buffers in and ended at +0.101 ns setup and +0.060 ns hold.
+set hold_margin [expr {$eco_input in {final eco1} ? 0.04 : 0.06}]
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
     set hold_margin $::env(ECO_HOLD_MARGIN)
 }

@@ -82,8 +82,9 @@ What stays open or unchecked:
 
 - release 1.1's flow hold slack: +0.018 ns against the bar of +20 ps, at the
   scan input of `u_nco.phase[27]`, after the last ECO round gave that register
-  a clock delay cell; a round that repairs hold on the routed wires after the
-  last clock delay was not run
+  a clock delay cell; a fourth round, run by hand on the same database, ended
+  at +0.101 ns setup and +0.060 ns hold, and the flow has four rounds since,
+  but no run of the four-round flow through sign-off was made
 - release 1.1's second run was not one `make` of one commit: the clone moved
   from a3e0069 to 2d553f9 and a68a97f while it ran, each time before a stage
   that reads the changed script (runs/release_1_1.rst, Second run)
@@ -153,7 +154,7 @@ release bars admit no open item, and the routing item is open.
 To rebuild every hand-off view from a clean checkout, run `make views`. It
 first runs the whole flow up to the ECO stream (synthesis, floorplan, power
 grid, placement with the spare groups, clock tree, global route, decap,
-detailed route, finish, three ECO rounds, stream with seal ring and fill). The
+detailed route, finish, four ECO rounds, stream with seal ring and fill). The
 views take about a minute more and land in `build/handoff/`:
 
 | file | view |
