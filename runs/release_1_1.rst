@@ -104,17 +104,17 @@ estimate, which has no wires for the nets it changed (EST-0027, wire-load
 models). It put no cell on this input, so the routed wires took 0.042 ns from
 this path. The higher margin of the last round (77 changed cells against 13
 at 0.04 ns) moved it by only 2 ps.
-A fourth round, run by hand with the stage script on the trial's third-round
-database (the same figures as the clean run's), with hold repaired to 0.06 ns,
-read the routed wires of the new delay cells, put in three hold buffers and
+A fourth round, run by hand with a68a97f's stage script on the trial's
+third-round database (the same figures as the clean run's), with
+``ECO_INPUT=eco ECO_OUTPUT=eco4 ECO_HOLD_MARGIN=0.06``, read the routed wires of the new delay cells, put in three hold buffers and
 sized one cell::
 
     ECO: eco to eco4, starting from setup WNS 0.064 ns, hold WNS 0.018 ns
     ECO: setup WNS 0.064 to 0.101 ns, hold WNS 0.018 to 0.060 ns, 4 cells changed, 0 DRC markers
 
-That meets both of the flow's bars. The next commit makes it the flow's
-fourth round, and the third and fourth rounds repair hold to 0.06 ns, so that
-the four rounds repeat these trials. The clean run had three rounds; no run
+That meets both of the flow's bars. The flow now runs it as its fourth
+round (commit fdf9f1f), and its third and fourth rounds repair hold to
+0.06 ns, so that the four rounds repeat these trials. The clean run had three rounds; no run
 of the four-round flow through sign-off was made.
 
 First run
