@@ -104,6 +104,23 @@ estimate, which has no wires for the nets it changed (EST-0027, wire-load
 models). It put no cell on this input, so the routed wires took 0.042 ns from
 this path. The higher margin of the last round (77 changed cells against 13
 at 0.04 ns) moved it by only 2 ps.
+A partial sign-off run on the clean run's ECO database while its stream was
+filled, ``signoff run signoff/sheetra_chip.toml -j 4 --only
+slack,clocks,parasitics`` with its own output folder, passed all three::
+
+    PASS  parasitics   3 of 3 items passed, 218 s
+    PASS  slack        48 of 48 items passed, 219 s
+    PASS  clocks       21 of 21 items passed, 349 s
+    figures: period_ns=8.333 setup_slack_ns=0.25206 hold_slack_ns=0.042115
+
+Sign-off's hold is +0.042 ns where the flow reads +0.018 ns. Three clock
+figures pass with little to spare: clock slew 149.34 ps against 150 ps (at
+``u_nco.freq[20]``, driven by the tree buffer ``clkbuf_3_3_0`` of the NCO
+load clock, not by a delay cell), shift
+port skew 1.437 ns against 1.5 ns (``u_sequencer.state[6]``, 1.44 ns ahead of
+the mean on the leaf ``clknet_4_5_0_clk_p2c_regs``, which the ECO left
+undelayed because its launch slack, 0.154 ns, is under a delay cell's delay), and capture port skew 0.475 ns against 0.5 ns.
+
 A fourth round, run by hand with a68a97f's stage script on the trial's
 third-round database (the same figures as the clean run's), with
 ``ECO_INPUT=eco ECO_OUTPUT=eco4 ECO_HOLD_MARGIN=0.06``, read the routed wires of the new delay cells, put in three hold buffers and
