@@ -75,35 +75,20 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_gds.hash
 # The first round buffers slow drivers, the second and third give clock delay
 # where sizing falls short, and the fourth repairs hold on the wires of the
 # third round's delay cells.
-$(FLOW_DIR)/eco1.odb: $(FLOW_DIR)/eco1.hash
-	@echo "ECO, first round"
-	ECO_INPUT=final ECO_OUTPUT=eco1 $(call RUN,eco1) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco1.log 2>&1 || \
-		{ tail -20 $(LOG_DIR)/eco1.log; exit 1; }
-	@grep "^ECO:" $(LOG_DIR)/eco1.log
+define eco_round
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
+	@echo "ECO, $(3) round"
+	ECO_INPUT=$(2) ECO_OUTPUT=$(1) $(call RUN,$(1)) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/$(1).log 2>&1 || \
+		{ tail -20 $(LOG_DIR)/$(1).log; exit 1; }
+	@grep "^ECO:" $(LOG_DIR)/$(1).log
 
-$(FLOW_DIR)/eco1_slow.spef $(FLOW_DIR)/eco1_fast.spef: $(FLOW_DIR)/eco1.odb
+$(FLOW_DIR)/$(1)_slow.spef $(FLOW_DIR)/$(1)_fast.spef: $(FLOW_DIR)/$(1).odb
+endef
 
-$(FLOW_DIR)/eco2.odb: $(FLOW_DIR)/eco2.hash
-	@echo "ECO, second round"
-	ECO_INPUT=eco1 ECO_OUTPUT=eco2 $(call RUN,eco2) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco2.log 2>&1 || \
-		{ tail -20 $(LOG_DIR)/eco2.log; exit 1; }
-	@grep "^ECO:" $(LOG_DIR)/eco2.log
-
-$(FLOW_DIR)/eco2_slow.spef $(FLOW_DIR)/eco2_fast.spef: $(FLOW_DIR)/eco2.odb
-
-$(FLOW_DIR)/eco3.odb: $(FLOW_DIR)/eco3.hash
-	@echo "ECO, third round"
-	ECO_INPUT=eco2 ECO_OUTPUT=eco3 $(call RUN,eco3) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco3.log 2>&1 || \
-		{ tail -20 $(LOG_DIR)/eco3.log; exit 1; }
-	@grep "^ECO:" $(LOG_DIR)/eco3.log
-
-$(FLOW_DIR)/eco3_slow.spef $(FLOW_DIR)/eco3_fast.spef: $(FLOW_DIR)/eco3.odb
-
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.hash
-	@echo "ECO, fourth round"
-	ECO_INPUT=eco3 ECO_OUTPUT=eco $(call RUN,eco) $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || \
-		{ tail -20 $(LOG_DIR)/eco.log; exit 1; }
-	@grep "^ECO:" $(LOG_DIR)/eco.log
+$(eval $(call eco_round,eco1,final,first))
+$(eval $(call eco_round,eco2,eco1,second))
+$(eval $(call eco_round,eco3,eco2,third))
+$(eval $(call eco_round,eco,eco3,fourth))
 
 $(FLOW_DIR)/eco.def: $(FLOW_DIR)/eco.odb
 
