@@ -199,3 +199,13 @@ this table.
      - 0 (DRC deck, main, extra and density rules)
      - 1,042,745
      - release_1_1.rst, rc_calibration.rst
+   * - release 1.1, second run: new ECO script (slow drivers, measured clock delay, split extraction), fresh clone, three ECO rounds
+     - a68a97f (started at a3e0069, moved to 2d553f9 and a68a97f before the stages that read the changed script)
+     - ECO stream with seal ring and fill, sign-off command and own checks: every own check passed; sign-off passed every check that had ended, routing 'tool:' row open, DRC not ended at commit time
+     - +0.252 (sign-off), +0.064 (flow)
+     - 0.0
+     - +0.042 (sign-off), +0.018 (flow)
+     - 0
+     - not ended
+     - not recorded
+     - release_1_1.rst

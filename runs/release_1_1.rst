@@ -150,7 +150,33 @@ the test-mode change rule on the netlist) then ran in a second ``make -k`` in
 the same build folder, while the sign-off command went on. No ECO stage ran
 again.
 
-SIGNOFF_RESULT
+When this record was committed, at 06:08 UTC, the sign-off command had
+passed every check that had ended, and its DRC decks were still running (they
+took 4,971 s in the first run)::
+
+    OPEN  routing      4 of 5 items passed   (top_layer, the 'tool:' row, tried again with signoff 1.6d, unchanged)
+    PASS  parasitics   3 of 3 items passed
+    PASS  clocks       21 of 21 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  lvs          25 of 25 items passed, 3605 s
+
+and lock, design, size, structure, antenna, equiv, bench, placement,
+electrical, crossings, corners, grid, exceptions, constrained, sdc, coverage,
+power, macros, rtl, gatesim, ir and mutants passed. DRC and the goals had not
+ended, so the run has no verdict here, and runs/signoff.csv was not replaced.
+Every own check passed: idle and capture-only power 3.89% and 4.87% of the
+pass, 98.72% of flops gated, IR drop at 1.25 times VDD 0.865% and 0.840% and
+VSS 0.499% and 0.483% (groups A and B), current density 59.8% of the limit at
+worst, four scan chains, SRAM enables, MBIST on the netlist (5,107 cycles from
+MBIST_START to ``irq``) and with faults, the test-mode change rule on RTL and
+netlist, reset, TopMetal2 spacing, routing layers, bond pads and the
+floorplan check of the spares (1.88% of cell area, farthest logic cell
+137.3 um, spread 20.1 um).
+
+Release 1.1 is still not closed: the sign-off verdict is missing, the flow's
+own hold slack (+0.018 ns) is 2 ps under its bar, the run was not one
+``make`` of one commit, and the four-round flow that meets the flow's bars in
+a trial has not been run through sign-off.
 
 First run
 ---------

@@ -30,9 +30,12 @@ nets whose extraction falls apart. The second run, a fresh clone of a3e0069
 updated to 2d553f9 before its first ECO round and to a68a97f before its
 third (runs/release_1_1.rst, Second run), ends its third ECO round at +0.064 ns setup and +0.018 ns hold in the flow's
 own extraction: setup meets the flow's bar of +50 ps, hold misses its bar of
-+20 ps by 2 ps, on the scan input of `u_nco.phase[27]`. Its sign-off command
-and own checks on the filled stream had not ended when this was written; the
-run record gives their result once they have.
++20 ps by 2 ps, on the scan input of `u_nco.phase[27]`. On its filled stream
+every own check passed, and the sign-off command passed every check that had
+ended (LVS 25 of 25, parasitics, clocks, slack with setup +0.252 ns and hold
++0.042 ns, power, IR, equivalence), with `routing` open on its 'tool:' row;
+its DRC decks had not ended when this was committed, so the run has no
+verdict here.
 
 The picture above shows the release 1.1 ECO database, and
 runs/spares_decap.png marks its spare groups (red squares, with their 150 um
@@ -128,7 +131,7 @@ hierarchy to run.
 | release | commit | layout | sign-off |
 |---|---|---|---|
 | 1.0 | d0d8392 (flow of c066da5, rebuilt byte for byte by 23e3771) | no decap, no spare cells, plain fill | SIGNOFF OPEN, 29 passed, only the routing 'tool:' row open; setup +0.237 ns, hold +0.059 ns |
-| 1.1 | not closed (flow of 03025f4) | 2.05 nF of decap, 87 spare groups, grid current density checked | SIGNOFF FAIL, 26 passed; setup +0.215 ns, hold +0.060 ns, DRC clean, LVS 25 of 25; clocks and parasitics fail |
+| 1.1 | not closed (second run: flow of a68a97f, three ECO rounds) | 2.05 nF of decap, 87 spare groups, grid current density checked | no verdict: DRC had not ended; every other check passed but the routing 'tool:' row; setup +0.252 ns, hold +0.042 ns; flow's own hold +0.018 ns, 2 ps under its bar |
 
 Release 1.0 in figures, from its clean run (runs/clean_signoff.rst): setup
 +0.237 ns and hold +0.059 ns in sign-off, flow's own final slack +0.075 ns
