@@ -236,7 +236,7 @@ near 3.9%.
      - covered by
    * - SR-1
      - high
-     - the placed decap (2.53 nF in the trial) gives a charge-balance droop of 130 mV, 10.8% of the supply, against the 5% allowance, and even every free site as decap would give 6.6%
+     - the placed decap (2.53 nF in the trial) gives a charge-balance droop of 130 mV, 10.8% of the supply, against the 5% allowance, and even every free row site as decap would give 6.8% (first reported as 6.6%, a slip in the arithmetic)
      - the measured count, capacitance and droop estimate stand in the power document (Decoupling capacitance), with the pessimism of the model stated; the droop over the allowance stays open, because no tool here can analyse the package and the grid together
      - power document, Placed layout table of the release 1.1 run; open item
    * - SR-2

@@ -56,12 +56,11 @@ pads. The unused slots have no bond pad.
 Supply current
 ~~~~~~~~~~~~~~
 
-The figures below are those of the power report of the ECO database of the
-flow of commit c066da5 (power document, Results,
-with its typical and slow parasitics and the workload testbench simulated on
-that netlist).
+The figures below are those of the power report of the ECO database of
+release 1.1 (power document, Results, with its typical and slow parasitics and
+the workload testbench simulated on that netlist).
 
-.. list-table:: Supply current in mA, ECO database of commit c066da5
+.. list-table:: Supply current in mA, ECO database of release 1.1
    :header-rows: 1
 
    * - window
@@ -69,28 +68,28 @@ that netlist).
      - core VDD, 1.08 V, slow
      - I/O, typical
    * - cancellation pass, group A
-     - 81.38
-     - 74.83
+     - 81.53
+     - 74.98
      - 0.014
    * - cancellation pass, group B
-     - 81.26
-     - 74.71
+     - 81.40
+     - 74.85
      - 0.014
    * - idle, host polling
-     - 1.88
-     - 1.77
+     - 1.92
+     - 1.82
      - 0.014
    * - capture only
-     - 2.37
-     - 2.21
+     - 2.41
+     - 2.25
      - 0.014
 
-The board must supply about 81 mA on the core VDD at 1.20 V during a
-cancellation pass, the heaviest load of the chip, and under 2.4 mA between
+The board must supply about 82 mA on the core VDD at 1.20 V during a
+cancellation pass, the heaviest load of the chip, and under 2.5 mA between
 passes. Size the regulator for the pass, whose two group halves last about
 8 us together. The typical corner sets the budget, because the slow corner
 draws less. The static IR check scales the pass power by 1.25, which
-corresponds to 101 mA (same run).
+corresponds to 102 mA (same report).
 
 The I/O figure leaves out the current that the 16 mA output pads spend on the
 board's capacitance. With 2 pF on each output, the pads of the first-pass
@@ -536,13 +535,14 @@ met on that layout.
 
 This item does not change a pin, a supply or a board rule in these notes.
 
-The layout with spares and decap (release 1.1) is not closed. In its second
-run the flow's own hold slack after the last ECO round is +0.018 ns, 2 ps
-under the flow's bar, at the scan input of ``u_nco.phase[27]`` (run record
-"Release 1.1", Second run), and the charge-balance estimate of its supply
-droop (12.7% per cycle) is over the 5% allowance (power document, Decoupling
-capacitance). Neither changes a pin or a board rule, but
-place the board's decoupling next to the core supply pads.
+The layout with spares and decap (release 1.1) is not closed. Its third run
+ends the flow's fourth ECO round at +0.101 ns setup and +0.060 ns hold, and a
+partial sign-off run on the same ECO database passed slack, clocks and
+parasitics (run record "Release 1.1", Third run), but the whole sign-off
+verdict of that run is not in these notes yet. The charge-balance estimate of
+its supply droop (12.7% per cycle) is over the 5% allowance (power document,
+Decoupling capacitance). Neither changes a pin or a board rule, but place the
+board's decoupling next to the core supply pads.
 
 Hand-off views
 --------------

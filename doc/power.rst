@@ -53,16 +53,17 @@ first brings the window dumps up to date with the netlist of that database.
 Results
 -------
 
-The report of the ECO database of the flow scripts of commit c066da5, with its
-nominal and slow parasitics and the workload dumps of that netlist, reads:
+The report of the ECO database of release 1.1 (the third run of the run record
+"Release 1.1", flow of commit 7c319a6), with its nominal and slow parasitics
+and the workload dumps of that netlist, reads:
 
 .. code-block:: text
 
-    Power report of the ECO database (flow scripts of commit c066da5)
+    Power report of the final layout, eco database
 
     Database   build/flow/eco.odb
     Parasitics build/flow/eco_nominal.spef (typical), build/flow/eco_slow.spef (slow)
-    Activity   build/checks_c/workload, scope sheetra_tb/dut
+    Activity   build/checks/workload, scope sheetra_tb/dut
       cancel    cancellation pass, group A   4434526.6 to 4438259.8 ns (3.7 us), 100.0% of pins annotated
       cancel_b  cancellation pass, group B   4438793.1 to 4442526.3 ns (3.7 us), 100.0% of pins annotated
       idle      idle, host polling           29603.0 to 58853.0 ns (29.2 us), 100.0% of pins annotated
@@ -73,36 +74,36 @@ nominal and slow parasitics and the workload dumps of that netlist, reads:
 
     Power in mW at the typical (1.20 V, 25 C) corner
     Window     Clock tree  Registers      Logic  Std cells      SRAMs       Pads      Total
-    cancel        19.989     23.532     15.515     59.036     38.617      0.047     97.700
-    cancel_b      19.939     23.571     15.379     58.889     38.621      0.047     97.556
-    idle           1.733      0.506      0.012      2.251      0.003      0.047      2.301
-    capture        2.086      0.712      0.035      2.832      0.008      0.047      2.887
+    cancel        20.117     23.553     15.544     59.214     38.617      0.047     97.877
+    cancel_b      20.056     23.610     15.396     59.062     38.621      0.047     97.728
+    idle           1.786      0.506      0.012      2.304      0.003      0.047      2.354
+    capture        2.135      0.712      0.035      2.882      0.008      0.047      2.936
 
     Power in mW at the slow (1.08 V, 125 C) corner
     Window     Clock tree  Registers      Logic  Std cells      SRAMs       Pads      Total
-    cancel        16.139     20.223     12.718     49.080     31.737      0.041     80.858
-    cancel_b      16.098     20.262     12.589     48.949     31.740      0.041     80.729
-    idle           1.451      0.427      0.032      1.910      0.003      0.041      1.953
-    capture        1.732      0.594      0.051      2.377      0.008      0.041      2.426
+    cancel        16.256     20.242     12.740     49.239     31.737      0.041     81.016
+    cancel_b      16.206     20.297     12.601     49.104     31.740      0.041     80.884
+    idle           1.502      0.427      0.033      1.961      0.003      0.041      2.005
+    capture        1.780      0.594      0.051      2.426      0.008      0.041      2.474
 
     Standard-cell power against the cancellation pass
     Window     typical, group A  typical, group B  slow, group A  slow, group B
-    idle                 3.81%            3.82%            3.89%            3.90%
-    capture              4.80%            4.81%            4.84%            4.86%
+    idle                 3.89%            3.90%            3.98%            3.99%
+    capture              4.87%            4.88%            4.93%            4.94%
 
     Flops behind clock gates: 7027 of 7118, 98.72% (gated_flops)
 
     Supply current in mA (core VDD carries cells and SRAMs, I/O carries the pads)
     Window     core, typical 1.20 V  I/O, typical 3.3 V  core, slow 1.08 V  I/O, slow 3.0 V
-    cancel                  81.38               0.014               74.83               0.014
-    cancel_b                81.26               0.014               74.71               0.014
-    idle                     1.88               0.014                1.77               0.014
-    capture                  2.37               0.014                2.21               0.014
+    cancel                  81.53               0.014               74.98               0.014
+    cancel_b                81.40               0.014               74.85               0.014
+    idle                     1.92               0.014                1.82               0.014
+    capture                  2.41               0.014                2.25               0.014
 
 Against the specification's power targets, at the typical corner with group A
 as full load:
 
-.. list-table:: ECO database of commit c066da5
+.. list-table:: ECO database of release 1.1
    :header-rows: 1
 
    * - Target
@@ -110,10 +111,10 @@ as full load:
      - Measured
    * - Idle standard-cell power
      - at most 12% of full load
-     - 3.81%
+     - 3.89%
    * - Capture-only standard-cell power
      - at most 20% of full load
-     - 4.80%
+     - 4.87%
    * - Flops behind clock gates
      - at least 92%
      - 98.72%
@@ -126,10 +127,10 @@ the typical corner sets the supply budget.
 Supply current
 --------------
 
-The board must supply about 81 mA on the core VDD at 1.20 V during a
-cancellation pass, and under 2.4 mA between passes. Size the regulator for the
-pass, whose two group halves last about 8 us together. The static IR check scales the pass power by 1.25, which
-corresponds to 100 mA.
+The board must supply about 82 mA on the core VDD at 1.20 V during a
+cancellation pass, and under 2.5 mA between passes. Size the regulator for the
+pass, whose two group halves last about 8 us together. The static IR check
+scales the pass power by 1.25, which corresponds to 102 mA.
 
 The pad Liberty ties its internal power partly to ``iovdd`` and partly to
 ``vdd``, and the analysis does not separate the two, so the whole pad figure is
@@ -334,17 +335,17 @@ capacitance of ``P / (V^2 f)``, at 1.20 V and 120 MHz:
      - Charge per cycle (pC)
      - Switched capacitance (pF)
    * - standard cells
-     - 59.036
-     - 410.0
-     - 341.6
+     - 59.214
+     - 411.2
+     - 342.7
    * - SRAMs
      - 38.617
      - 268.2
      - 223.5
    * - core total
-     - 97.653
-     - 678.1
-     - 565.1
+     - 97.831
+     - 679.4
+     - 566.2
 
 Droop allowance
 ~~~~~~~~~~~~~~~
@@ -365,7 +366,7 @@ average current of the pass, but they cannot follow the current within one
 cycle's charge that is drawn faster than the average. The estimate assumes the
 following:
 
-* The clock tree, register and SRAM power (82.1 mW, 84.1% of the core) is drawn
+* The clock tree, register and SRAM power (82.3 mW, 84.1% of the core) is drawn
   within the first quarter of the cycle (about 2 ns), while the tree switches,
   the flops launch and the SRAMs start their access.
 * The logic power (15.5 mW, 15.9%) is spread evenly over the cycle.
@@ -374,8 +375,8 @@ following:
 * The on-die capacitance is lumped, with no resistance between it and the load.
 
 The on-die capacitance must then give 84.1% + 0.25 x 15.9% - 25% = 63% of the
-cycle's charge, or 427.8 pC. At a 60 mV droop this needs
-427.8 pC / 60 mV = 7.13 nF on the die in total, about 12.6 times the switched
+cycle's charge, or 428.6 pC. At a 60 mV droop this needs
+428.6 pC / 60 mV = 7.14 nF on the die in total, about 12.6 times the switched
 capacitance. Note that the model does not cover the step at the start of a
 pass, when the current rises from the idle 1.9 mA to 81 mA within a cycle. The
 droop of that step depends on the package inductance, which is not known to
@@ -432,8 +433,8 @@ add 15% to 20% of area, so the logic figure is low by about as much.
 Decap to add
 ~~~~~~~~~~~~
 
-The die needs 7.13 nF, and 0.76 nF is already there, so 6.37 nF must be
-added. That is 179,500 ``sg13g2_decap_8`` cells, or 2.28 mm2 of rows.
+The die needs 7.14 nF, and 0.76 nF is already there, so 6.38 nF must be
+added. That is 179,900 ``sg13g2_decap_8`` cells, or 2.28 mm2 of rows.
 
 The free row area is much smaller:
 
@@ -499,15 +500,16 @@ with the typical figures of the cell table above:
      - 367,000, 45,500 and 330,600 um2
    * - added capacitance, ``52,597 x 35.47 fF + 10,338 x 17.92 fF``
      - 2.05 nF
-   * - droop estimate, ``427.8 pC / (0.762 nF + 2.05 nF)``
+   * - droop estimate, ``428.6 pC / (0.762 nF + 2.05 nF)``
      - 152 mV, 12.7% of 1.20 V
    * - decap leakage, ``52,597 x 802.7 pW + 10,338 x 395.6 pW``
      - 46.3 uW
-   * - idle ratio with the decap, ``(2.251 mW + P) / (59.036 mW + P)``
+   * - idle ratio with the decap, power report above (its Liberty counts the decap leakage)
      - 3.89%
 
 The estimate is over the 5% allowance, and no placement of decap in the rows
-meets it: every free site as decap would give 6.6%. The droop is therefore
+meets it: every free row site as decap (4.47 nF, Free row area) would give
+6.8%. The droop is therefore
 an open item of the chip. The model is pessimistic in three ways, which no
 installed tool can quantify. It lets the package supply nothing above the
 average current within a cycle, while a loop inductance of 0.3 to 1 nH
@@ -519,5 +521,5 @@ charge within a quarter of the cycle. A dynamic analysis of the grid with the
 package is needed to settle it, and the board should place its own
 decoupling next to the core supply pads. The kit's Liberty gives each decap cell a
 leakage (791.2 pW for ``sg13g2_decap_8`` at the typical corner), so a power
-report of a database with decap counts it. The report below is still that of
-release 1.0, which has no decap.
+report of a database with decap counts it, as the report of release 1.1
+above does.

@@ -6,6 +6,96 @@ are placed after global placement, decap cells before detailed routing, and
 an own check holds every segment and via of the core grid to the kit's DC
 current-density limits. The RTL is unchanged.
 
+Third run
+---------
+
+A fresh clone of commit 7c319a6 with an empty build folder ran
+``make signoff SIGNOFF_FLAGS=--record`` once, from 06:50 UTC, with the four
+ECO rounds of the flow (commits fdf9f1f and eb834b8). The clone did not change
+while it ran, and no stage was started, stopped or copied by hand. Only
+scratch jobs at lower priority shared the machine: a partial sign-off and a
+power report on the trial's fourth-round database, and a stricter antenna
+probe (below).
+
+Every stage up to the finish rebuilt the second run's databases byte for byte
+(``4_place.odb`` and ``final.odb`` have the same MD5 sums), and
+so did its first three ECO rounds: ``eco1.odb``, ``eco2.odb`` and
+``eco3.odb`` equal the second run's ``eco1``, ``eco2`` and ``eco`` databases,
+whose scripts give these rounds the same hold margins (0.04, 0.04 and
+0.06 ns). The fourth round's ``eco.odb`` and netlist equal those of the
+fourth-round trial of the second run (``eco4``), and its parasitics differ
+from the trial's only in the date line. The partial sign-off and the power
+report that were run on the trial's database are therefore those of this
+run's ECO database.
+
+The flow's ECO rounds, in its own extraction::
+
+    ECO: setup WNS -0.923 to -0.266 ns, hold WNS -0.015 to 0.007 ns, 260 cells changed, 0 DRC markers
+    ECO: setup WNS -0.266 to -0.154 ns, hold WNS 0.007 to 0.008 ns, 49 cells changed, 0 DRC markers
+    ECO: setup WNS -0.154 to 0.064 ns, hold WNS 0.008 to 0.018 ns, 77 cells changed, 0 DRC markers
+    ECO: setup WNS 0.064 to 0.101 ns, hold WNS 0.018 to 0.060 ns, 4 cells changed, 0 DRC markers
+
+The flow's own final slack is +0.101 ns setup and +0.060 ns hold (+0.153 ns
+hold at the slow corner), over both of the flow's bars (+50 ps and +20 ps).
+The first round buffered five slow drivers and routed the partially extracted
+tie net again, and no later round found a partially annotated net. The ECO
+database holds 64,963 cells (1,043,741 um2 without fill).
+
+A partial sign-off run on the fourth-round trial's database, equal to this
+run's ECO database, ``signoff run signoff/sheetra_chip.toml -j 3 --only
+slack,clocks,parasitics`` with its own output folder, passed all three::
+
+    PASS  parasitics   3 of 3 items passed, 233 s
+    PASS  slack        48 of 48 items passed, 234 s
+    PASS  clocks       21 of 21 items passed, 447 s
+    figures: period_ns=8.333 setup_slack_ns=0.25199 hold_slack_ns=0.075668
+
+The fourth round took sign-off's hold from +0.042 to +0.076 ns and left
+setup at +0.252 ns. It left the clock figures of the third round: clock slew
+149.34 ps against 150 ps (``u_nco.freq[20]``), shift port skew 1.437 ns
+against 1.5 ns (``u_sequencer.state[6]``) and capture port skew 0.475 ns
+against 0.5 ns (``u_spi_slave.frame_addr[0]``). The slew and the shift skew
+come from the clock tree stage and the ECO's leaf-net choices, not from the
+fourth round, and they pass with 0.66 ps and 63 ps to spare.
+
+Stage times at 8 threads on 15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+   * - synthesis, floorplan, grid, placement and its timing reports
+     - 9.6
+   * - clock tree
+     - 22.3
+   * - global route with decap
+     - 35.6
+   * - detailed route
+     - 54.3
+   * - finish
+     - 4.8
+   * - first to fourth ECO round
+     - 43.8, 29.5, 31.3 and 17.9
+
+When this record was committed, at 11:20 UTC, the stream was being filled
+with seal ring and fill, and the sign-off command and the own checks had not
+started. Their results are not in this record yet.
+
+Stricter antenna probe
+~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's antenna deck passes most gates that a higher metal alone joins to
+their driver, and sign-off's antenna check does not see them either. A
+stricter view of the kit's deck, made at run time in a scratch folder, exempts
+a net only where a diode of over 0.16 um2 joins it and holds every other net to
+the limits without a protection diode. It was run with KLayout on the second
+run's filled stream
+(``eco.gds``, 57.8 million polygons). It took 4,472 s and 4.3 GB and wrote no
+marker on any rule (Ant.a to Ant.i). The third run's stream differs from it
+only by the fourth round's four cells and their nets, which the probe did not
+see. The probe is not part of the flow or of ``make signoff``.
+
 Second run
 ----------
 

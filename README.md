@@ -25,24 +25,23 @@ a check of the grid's current density to the base layout, and it is **not
 closed**. Its first run (commit 03025f4) ended in SIGNOFF FAIL on the clock
 checks at the NCO `phase` registers and on the parasitics of one spare tie
 net. The ECO stage now buffers slow drivers that sizing cannot help, measures
-each register's clock arrival after every delay cell, and routes again the
-nets whose extraction falls apart. The second run, a fresh clone of a3e0069
-updated to 2d553f9 before its first ECO round and to a68a97f before its
-third (runs/release_1_1.rst, Second run), ends its third ECO round at +0.064 ns setup and +0.018 ns hold in the flow's
-own extraction: setup meets the flow's bar of +50 ps, hold misses its bar of
-+20 ps by 2 ps, on the scan input of `u_nco.phase[27]`. On its filled stream
-every own check passed, and the sign-off command passed every check that had
-ended (LVS 25 of 25, parasitics, clocks, slack with setup +0.252 ns and hold
-+0.042 ns, power, IR, equivalence), with `routing` open on its 'tool:' row;
-its DRC decks had not ended when this was committed, so the run has no
-verdict here.
+each register's clock arrival after every delay cell, routes again the nets
+whose extraction falls apart, and runs four rounds. The third run, one
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of 7c319a6 with an
+empty `build/` (runs/release_1_1.rst, Third run), ends its fourth ECO round at
++0.101 ns setup and +0.060 ns hold in the flow's own extraction, over both of
+the flow's bars. Its ECO database is byte-identical to that of a fourth-round
+trial, on which a partial sign-off run passed slack (setup +0.252 ns, hold
++0.076 ns), clocks and parasitics. When this was committed the run was
+filling its stream, so its sign-off verdict is not here yet.
 
-The picture above shows the release 1.1 ECO database, and
+The picture above shows the release 1.1 ECO database of the third run, and
 runs/spares_decap.png marks its spare groups (red squares, with their 150 um
-reach) and its decap (green), both drawn by `make picture` in that run. The
-figures below are still those of release 1.0, from one `make signoff` run on a
-fresh clone of commit 23e3771 with an empty `build/` (runs/clean_signoff.rst),
-whose ECO database is byte-identical to that of commit c066da5.
+reach) and its decap (green), both drawn by the `make picture` rules on a
+byte-identical copy of that database. The figures below are still those of
+release 1.0, from one `make signoff` run on a fresh clone of commit 23e3771
+with an empty `build/` (runs/clean_signoff.rst), whose ECO database is
+byte-identical to that of commit c066da5.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -83,19 +82,13 @@ others from the own checks that ran beside it, except the kit-model row.
 
 What stays open or unchecked:
 
-- release 1.1's flow hold slack: +0.018 ns against the bar of +20 ps, at the
-  scan input of `u_nco.phase[27]`, after the last ECO round gave that register
-  a clock delay cell; a fourth round, run by hand on the same database, ended
-  at +0.101 ns setup and +0.060 ns hold, and the flow has four rounds since,
-  but no run of the four-round flow through sign-off was made
-- release 1.1's second run was not one `make` of one commit: the clone moved
-  from a3e0069 to 2d553f9 and a68a97f while it ran, each time before a stage
-  that reads the changed script (runs/release_1_1.rst, Second run)
+- release 1.1's sign-off verdict: the third run had not reached the sign-off
+  command when this was committed
 - the routing top-layer item, a 'tool:' row, tried again with signoff 1.6d
   on this layout
 - the supply droop: the decap on the die (2.05 nF) gives a charge-balance
   estimate of 12.7% per cycle against an allowance of 5%, and even every free
-  row site as decap would give 6.6%; the estimate is pessimistic, but no tool
+  row site as decap would give 6.8%; the estimate is pessimistic, but no tool
   here analyses the grid with the package (doc/power.rst, Decoupling
   capacitance)
 - the current-density check uses the kit's limits, which hold for 105 C, at
@@ -131,7 +124,7 @@ hierarchy to run.
 | release | commit | layout | sign-off |
 |---|---|---|---|
 | 1.0 | d0d8392 (flow of c066da5, rebuilt byte for byte by 23e3771) | no decap, no spare cells, plain fill | SIGNOFF OPEN, 29 passed, only the routing 'tool:' row open; setup +0.237 ns, hold +0.059 ns |
-| 1.1 | not closed (second run: flow of a68a97f, three ECO rounds) | 2.05 nF of decap, 87 spare groups, grid current density checked | no verdict: DRC had not ended; every other check passed but the routing 'tool:' row; setup +0.252 ns, hold +0.042 ns; flow's own hold +0.018 ns, 2 ps under its bar |
+| 1.1 | not closed (third run: fresh clone of 7c319a6, four ECO rounds) | 2.05 nF of decap, 87 spare groups, grid current density checked | sign-off verdict not yet in; partial sign-off on a byte-identical ECO database: slack, clocks and parasitics pass, setup +0.252 ns, hold +0.076 ns; flow's own +0.101 ns and +0.060 ns |
 
 Release 1.0 in figures, from its clean run (runs/clean_signoff.rst): setup
 +0.237 ns and hold +0.059 ns in sign-off, flow's own final slack +0.075 ns
@@ -200,7 +193,7 @@ machine during its clock tree and global route (runs/release_1_1.rst).
 | `make check-floorplan` | holds the placed design to the floorplan, spare and scan targets |
 | `make bad-check-floorplan` | runs the floorplan check on three bad spare layouts, each of which must fail |
 | `make gds` | clock tree, routing, finish and the final GDS with seal ring and fill |
-| `make eco` | the two scripted ECO rounds on the routed database, with their stream and fill |
+| `make eco` | the four scripted ECO rounds on the routed database, with their stream and fill |
 | `make signoff` | everything from the checkout to the ECO stream, then the sign-off command with the own checks, the package checks and the floorplan check beside it |
 | `make own-checks` | the project's own checks (scan shift, reset X, SRAM enables, power ratios, gated flops, IR drop and grid current density in both halves, TopMetal2 spacing, MBIST on the netlist, the test-mode change rule) |
 | `python3 scripts/decap_cells.py` | capacitance and leakage of the decap cells from the kit's cell netlist and device models (doc/power.rst) |
