@@ -78,9 +78,18 @@ Stage times at 8 threads on 15 cores:
    * - first to fourth ECO round
      - 43.8, 29.5, 31.3 and 17.9
 
-When this record was committed, at 11:20 UTC, the stream was being filled
-with seal ring and fill, and the sign-off command and the own checks had not
-started. Their results are not in this record yet.
+The stream with seal ring and fill took 62 minutes, and the sign-off command
+started at 12:03 UTC beside the own checks. When this record was committed, at
+12:40 UTC, it had passed lock, design, size, structure, equiv, placement,
+bench, antenna, crossings, parasitics, electrical, slack (setup +0.252 ns,
+hold +0.076 ns), corners, coverage, grid, exceptions, constrained, clocks,
+sdc, gatesim, rtl, power, macros and ir, and ``routing`` was open on its
+'tool:' row alone (tried again with signoff 1.6d, unchanged). LVS, DRC,
+mutants and the goals had not ended, so the run has no verdict here yet. The
+own checks that had ended passed with the second run's figures: four scan
+chains, reset, SRAM enables, power ratios, 98.72% of flops gated, IR drop in
+both halves, current density (worst 59.8% of the limit, a Metal1 rail) and
+TopMetal2 spacing.
 
 Stricter antenna probe
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -32,8 +32,10 @@ empty `build/` (runs/release_1_1.rst, Third run), ends its fourth ECO round at
 +0.101 ns setup and +0.060 ns hold in the flow's own extraction, over both of
 the flow's bars. Its ECO database is byte-identical to that of a fourth-round
 trial, on which a partial sign-off run passed slack (setup +0.252 ns, hold
-+0.076 ns), clocks and parasitics. When this was committed the run was
-filling its stream, so its sign-off verdict is not here yet.
++0.076 ns), clocks and parasitics. When this was committed the whole
+sign-off command of the run had passed every check that had ended, with
+`routing` open on its 'tool:' row alone, and LVS, DRC, mutants and the goals
+were still running, so its verdict is not here yet.
 
 The picture above shows the release 1.1 ECO database of the third run, and
 runs/spares_decap.png marks its spare groups (red squares, with their 150 um
