@@ -357,9 +357,9 @@ Scan chains
 ~~~~~~~~~~~
 
 Four chains run from ``scan_in[n]`` to ``scan_out[n]``, with all their pads on
-the north side. In the netlist of commit c066da5 chains 0 and 2 hold 1,779 flops and
-chains 1 and 3 hold 1,780, and ``make scan_shift`` passes through all four (run
-record "ECO closure of the last misses"). The flow's
+the north side. In the netlist of release 1.1 chains 0 and 2 hold 1,779 flops
+and chains 1 and 3 hold 1,780, the spare flops in none, and ``make scan_shift``
+passes through all four (run record "Release 1.1", Third run). The flow's
 scan stitch step writes the exact list, each flop in order from ``scan_in`` to
 ``scan_out``, to ``build/flow/scan_chains.txt``. ``make views`` does not copy it
 into ``build/handoff/``, so take it from the same flow run as the hand-off
@@ -392,11 +392,12 @@ The specification gives no run time for MBIST. The testbench's ``mbist`` run
 measured 5,107 ``clk`` cycles (42.6 us at 8.333 ns) from the end of the
 MBIST_START write frame to ``irq``, on the RTL of commit 5bc0882 with both the
 project's and the PDK's SRAM models (run record "Testbench runs on the PDK SRAM
-models"). On the final netlist of commit c066da5 with the PDK's SRAM models,
+models"). On the final netlist of release 1.1 with the PDK's SRAM models,
 ``make mbist_netlist`` gave the same 5,107 cycles, BIST_EN high on all 17
 SRAM ports for 5,122 cycles and the full March C- access count of every SRAM,
 and ``make mbist_fault_netlist`` found both injected stuck bits with the
-project's models (run record "ECO closure of the last misses"). MBIST overwrites the sample store
+project's models (run record "Release 1.1", Third run). MBIST overwrites the
+sample store
 and the results SRAM, so read any results that you need before you start it.
 
 Board loads
@@ -517,9 +518,10 @@ Open items
 ----------
 
 The one item below stands in the sign-off pending list, for the ECO database
-of the flow of commit c066da5 (whole sign-off run with SIGNOFF OPEN). Setup,
-hold, port skew, clock slew, the electrical limits, DRC, LVS and IR drop are
-met on that layout.
+of release 1.1 (one ``make signoff`` from a fresh clone of commit 7c319a6,
+SIGNOFF OPEN, run record "Release 1.1", Third run). Setup, hold, port skew,
+clock slew, the electrical limits, DRC, LVS and IR drop are met on that
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -535,12 +537,11 @@ met on that layout.
 
 This item does not change a pin, a supply or a board rule in these notes.
 
-The layout with spares and decap (release 1.1) is not closed. Its third run
-ends the flow's fourth ECO round at +0.101 ns setup and +0.060 ns hold, and a
-partial sign-off run on the same ECO database passed slack, clocks and
-parasitics (run record "Release 1.1", Third run), but the whole sign-off
-verdict of that run is not in these notes yet. The charge-balance estimate of
-its supply droop (12.7% per cycle) is over the 5% allowance (power document,
+On that layout the clock slew (149.34 ps against 150 ps, at
+``u_nco.freq[20]``) and the shift and capture port skews (1.437 ns against
+1.5 ns, 0.475 ns against 0.5 ns) pass with little to spare, so a metal-only
+fix near the NCO must time the clocks again. The charge-balance estimate of
+the supply droop (12.7% per cycle) is over the 5% allowance (power document,
 Decoupling capacitance). Neither changes a pin or a board rule, but place the
 board's decoupling next to the core supply pads.
 
@@ -550,11 +551,12 @@ Hand-off views
 ``make views`` builds every view from a clean checkout into ``build/handoff/``,
 writing them from the ECO database (rules in ``flow/views.mk``). From a clean
 checkout it first runs the whole flow up to the ECO stream with seal ring and
-fill. From a fresh clone that took 2 hours 10 minutes at 8 threads for the
-layout of commit c066da5 (placement 4 minutes, tree 12, global route 17,
-detailed route 28, the two ECO rounds 24 and the ECO stream and fill 41, run
-record "ECO closure of the last misses"). The views themselves take about a minute once the ECO database
-exists.
+fill. From a fresh clone of release 1.1 that took 5 hours 11 minutes at
+8 threads on a machine of 15 cores (synthesis to placement 10 minutes, tree 22,
+global route with decap 36, detailed route 54, finish 5, the four ECO rounds
+44, 29, 31 and 18, the ECO stream and fill 62; run record "Release 1.1", Third
+run). Times scale with the machine. The views themselves take about a minute
+once the ECO database exists.
 
 .. list-table::
    :header-rows: 1

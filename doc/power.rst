@@ -161,8 +161,10 @@ of operation at 105 C. The check uses them as they stand, without derating to
 the 125 C of the slow corner.
 
 The worst share of the limit on each layer, over both rails and both halves of
-the pass, on the ECO database of the release 1.1 run (own checks run on it
-ahead of the stream):
+the pass, on the ECO database of the first release 1.1 run (own checks run on
+it ahead of the stream). The third run's check, on the final release 1.1
+database, gave the same worst share (59.8%, a Metal1 rail, VDD,
+``cancel_b``); its other layers were not copied into this table:
 
 .. list-table:: Worst segment or via per layer, 1.25 times the pass power
    :header-rows: 1
@@ -352,7 +354,8 @@ Droop allowance
 
 Timing is signed off at 1.08 V, 10% below the nominal 1.20 V, and that 10%
 must cover every loss between the regulator and a cell. The static drop at
-1.25 times the pass power is 0.865% on VDD and 0.500% on VSS, or 1.4% together.
+1.25 times the pass power is 0.865% on VDD and 0.499% on VSS (release 1.1),
+or 1.4% together.
 A further 3% is left for the tolerance of the board regulator, which is not
 part of this design. The local dynamic droop is therefore allowed 5% of the
 supply (60 mV), which leaves 0.6% in hand.

@@ -209,3 +209,13 @@ this table.
      - not ended
      - not recorded
      - release_1_1.rst
+   * - release 1.1, third run: one ``make signoff`` from a fresh clone with an empty build folder, four ECO rounds
+     - 7c319a6 (databases up to the third ECO round byte-identical to the second run)
+     - ECO stream with seal ring and fill, sign-off command and own checks: SIGNOFF OPEN, 28 checks passed, only the routing 'tool:' row open, every own check passed
+     - +0.252 (sign-off), +0.101 (flow)
+     - 0.0
+     - +0.076 (sign-off), +0.060 (flow)
+     - 0
+     - 0 (DRC deck, main, extra and density rules)
+     - 1,043,741
+     - release_1_1.rst, signoff.csv

@@ -14,8 +14,9 @@ A fresh clone of commit 7c319a6 with an empty build folder ran
 ECO rounds of the flow (commits fdf9f1f and eb834b8). The clone did not change
 while it ran, and no stage was started, stopped or copied by hand. Only
 scratch jobs at lower priority shared the machine: a partial sign-off and a
-power report on the trial's fourth-round database, and a stricter antenna
-probe (below).
+power report on the trial's fourth-round database, a partial run of the
+routing check on the same database (stopped by its 20-minute time-out, so it
+gave no result), and a stricter antenna probe (below).
 
 Every stage up to the finish rebuilt the second run's databases byte for byte
 (``4_place.odb`` and ``final.odb`` have the same MD5 sums), and
@@ -79,17 +80,128 @@ Stage times at 8 threads on 15 cores:
      - 43.8, 29.5, 31.3 and 17.9
 
 The stream with seal ring and fill took 62 minutes, and the sign-off command
-started at 12:03 UTC beside the own checks. When this record was committed, at
-12:40 UTC, it had passed lock, design, size, structure, equiv, placement,
-bench, antenna, crossings, parasitics, electrical, slack (setup +0.252 ns,
-hold +0.076 ns), corners, coverage, grid, exceptions, constrained, clocks,
-sdc, gatesim, rtl, power, macros and ir, and ``routing`` was open on its
-'tool:' row alone (tried again with signoff 1.6d, unchanged). LVS, DRC,
-mutants and the goals had not ended, so the run has no verdict here yet. The
-own checks that had ended passed with the second run's figures: four scan
-chains, reset, SRAM enables, power ratios, 98.72% of flops gated, IR drop in
-both halves, current density (worst 59.8% of the limit, a Metal1 rail) and
-TopMetal2 spacing.
+started at 12:02 UTC beside the own checks, the package checks and the
+floorplan check, and ended at 13:40 UTC, after 98 minutes::
+
+    PASS  lvs          25 of 25 items passed, 3281 s
+    PASS  drc          3 of 3 items passed, 5870 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF OPEN sheetra_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+``make signoff`` exited 0 at 13:40 UTC, 6 h 50 min after it started. The
+verdict meets release 1.0's bar: SIGNOFF OPEN with only the routing 'tool:'
+row open (``top_layer``, tried again with signoff 1.6d, unchanged). The 28
+checks that passed include slack (setup +0.252 ns, hold +0.076 ns), clocks
+(clock slew 149.34 ps, port skew 0.122 ns in func, 1.437 ns in shift and
+0.475 ns in capture), parasitics, electrical (worst load 281.1 fF of 300 fF),
+IR (VDD 0.687%, VSS 0.443%), power (96.95 mW in the workload), DRC (main,
+extra and density rules; the decks ended 81 minutes after they started), LVS
+(25 of 25 items, 238,388 instances and 64,297 nets compared), equivalence,
+structure, crossings, gate simulation, coverage (97.4% of lines, 92.1% of
+branches) and the goals (1,024 pass cycles, die area at its limit).
+
+The mutants check passed its bars with 26 of 30 mutants caught (one more
+proved equivalent) and 18 of 20 in control logic (two more proved
+equivalent). It names six survivors: 4, 18, 30, 93 and 98, which are the
+five that runs/mutants.rst studies, and 9 (``rtl/spi_slave.sv:80``,
+``u_spi_slave.frame_write`` never reset), which release 1.0's run did not
+name. The RTL and the testbench are unchanged, so the sign-off command's
+mutant outcome differs between the runs; mutant 9 was not studied in this
+session and has no better test yet.
+
+Every own check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - third run
+   * - ``scan_shift``
+     - four chains of 1,779, 1,780, 1,779 and 1,780 flops
+   * - ``reset_xstate``, RTL and netlist
+     - no control output unknown in 421 cycles
+   * - ``sram_enables``
+     - every SRAM enable lies in its pass, capture word or host copy
+   * - ``power_ratios``
+     - idle 3.89% and capture-only 4.87% of 59.21 mW
+   * - ``gated_flops``
+     - 98.72% (7,027 of 7,118)
+   * - ``ir_drop`` at 1.25 times, groups A and B
+     - VDD 0.865% and 0.840%, VSS 0.499% and 0.483%
+   * - ``current_density`` at 1.25 times
+     - worst 59.8% of the limit (a Metal1 rail, VDD, ``cancel_b``)
+   * - ``tm2_spacing``
+     - no violation
+   * - ``mbist_netlist``, ``mbist_fault_netlist``
+     - 5,107 cycles from MBIST_START to ``irq``; both stuck bits found
+   * - ``test_mode_change``, RTL and netlist
+     - clean start after leaving test mode by rule
+   * - ``routing_layers``
+     - 921,102 signal and clock shapes on 63,248 nets, none above Metal5
+       outside the pads
+   * - ``check_pinout``
+     - 44 bond pads within 0.001 um of their slots
+   * - ``check-floorplan``
+     - utilization 52.7%, spares 1.88% of cell area, farthest logic cell
+       137.3 um from a group, spares within 20.1 um of their group centre
+
+The run's ``make picture`` drew ``runs/final.png`` and
+``runs/spares_decap.png``, and both are byte-identical to the pictures drawn
+from the trial's copy of the database. ``runs/signoff.csv`` is this run's
+record.
+
+What decap and spares cost, release 1.0 (clean run of 23e3771) against this
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1, third run
+   * - global-route track use, overflow, wire length
+     - 15.81%, 0, 4,827,765 um
+     - 15.90%, 0, 4,859,539 um
+   * - setup WNS at global route and after detailed routing (flow)
+     - -0.822 and -0.330 ns
+     - -1.055 and -0.923 ns
+   * - ECO rounds, cells changed
+     - 2, 296
+     - 4, 390
+   * - flow's own final setup and hold
+     - +0.075 and +0.040 ns
+     - +0.101 and +0.060 ns
+   * - sign-off setup and hold
+     - +0.237 and +0.059 ns
+     - +0.252 and +0.076 ns
+   * - sign-off clock slew, shift port skew, capture port skew
+     - 126 ps, 1.397 ns, 0.433 ns
+     - 149.34 ps, 1.437 ns, 0.475 ns
+   * - standard-cell power in the pass, idle and capture-only ratios
+     - 59.04 mW, 3.81%, 4.80%
+     - 59.21 mW, 3.89%, 4.87%
+   * - IR drop at 1.25 times, VDD and VSS, group A (own check)
+     - 0.865% and 0.500%
+     - 0.865% and 0.499%
+   * - cells in the ECO database
+     - 63,444 placed
+     - 64,963, of which 1,392 spares, and 62,935 decap cells
+   * - flow to the end of the ECO stream, 8 threads, 15 cores
+     - 1 h 58 min
+     - 5 h 11 min
+   * - sign-off command, of which DRC
+     - 53 min, of which the DRC deck 3,151 s
+     - 98 min, DRC ending 5,870 s after the start
+   * - whole ``make signoff``
+     - 2 h 51 min
+     - 6 h 50 min
+
+Timing costs most: the spare groups displace the NCO's placement, the routed
+setup WNS starts 0.59 ns worse, and the ECO needs four rounds and clock delay
+cells on the NCO ``phase`` registers to close, which uses most of the clock
+slew and shift skew margins. Decap costs run time: every detailed route has
+62,935 more fixed instances, and the DRC and LVS decks read their devices.
+Congestion and power change little.
 
 Stricter antenna probe
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -21,29 +21,23 @@ TopMetal2 as routing above Metal5. That item stands in `signoff/pending` as a
 wires, passes in its place. The RTL is frozen at commit 4134c7d.
 
 Release 1.1 adds decoupling capacitance, spare cells for metal-only fixes and
-a check of the grid's current density to the base layout, and it is **not
-closed**. Its first run (commit 03025f4) ended in SIGNOFF FAIL on the clock
-checks at the NCO `phase` registers and on the parasitics of one spare tie
-net. The ECO stage now buffers slow drivers that sizing cannot help, measures
-each register's clock arrival after every delay cell, routes again the nets
-whose extraction falls apart, and runs four rounds. The third run, one
-`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of 7c319a6 with an
-empty `build/` (runs/release_1_1.rst, Third run), ends its fourth ECO round at
-+0.101 ns setup and +0.060 ns hold in the flow's own extraction, over both of
-the flow's bars. Its ECO database is byte-identical to that of a fourth-round
-trial, on which a partial sign-off run passed slack (setup +0.252 ns, hold
-+0.076 ns), clocks and parasitics. When this was committed the whole
-sign-off command of the run had passed every check that had ended, with
-`routing` open on its 'tool:' row alone, and LVS, DRC, mutants and the goals
-were still running, so its verdict is not here yet.
+a check of the grid's current density to the base layout, and it is
+**closed** to release 1.0's bar. One `make signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of commit 7c319a6 with an empty `build/` (runs/release_1_1.rst,
+Third run) ended in SIGNOFF OPEN with 28 checks passed and only the routing
+'tool:' row open, every own check passing, and the flow's own final slack at
++0.101 ns setup and +0.060 ns hold. Its first run (commit 03025f4) had ended
+in SIGNOFF FAIL on the clock checks at the NCO `phase` registers and on the
+parasitics of one spare tie net; the ECO stage now buffers slow drivers that
+sizing cannot help, measures each register's clock arrival after every delay
+cell, routes again the nets whose extraction falls apart, and runs four
+rounds.
 
-The picture above shows the release 1.1 ECO database of the third run, and
+The picture above shows the release 1.1 ECO database, and
 runs/spares_decap.png marks its spare groups (red squares, with their 150 um
-reach) and its decap (green), both drawn by the `make picture` rules on a
-byte-identical copy of that database. The figures below are still those of
-release 1.0, from one `make signoff` run on a fresh clone of commit 23e3771
-with an empty `build/` (runs/clean_signoff.rst), whose ECO database is
-byte-identical to that of commit c066da5.
+reach) and its decap (green), both drawn by `make picture` in that run. The
+figures below come from that run: its sign-off command and the own checks
+that ran beside it, except the kit-model row.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -51,25 +45,28 @@ byte-identical to that of commit c066da5.
 | testbench on RTL | every run passes | 12 of 12 runs, 17 of 17 items | sign-off |
 | testbench on the kit's SRAM models | every run passes | 11 of 11 runnable runs, logs identical to the own models; the fault run needs the own models' stuck-bit hook | `make bench-kit-models` at an earlier commit (runs/kit_models.rst) |
 | coverage | 90% of lines and branches | 97.4% of lines, 92.1% of branches | sign-off |
-| mutants | 85% of all, 70% in control | 27 of 30, 18 of 20 | sign-off |
+| mutants | 85% of all, 70% in control | 26 of 30, 18 of 20 | sign-off |
 | gate simulation | synthesized and final netlist | 24 of 24 items | sign-off |
 | equivalence, RTL match, structure, crossings | clean | pass | sign-off |
-| setup, every mode, slow corner | no negative slack | +0.237 ns | sign-off |
-| hold, every mode, slow and fast corners | no negative slack | +0.059 ns | sign-off |
-| flow's own final slack | 50 ps setup, 20 ps hold | +0.075 ns setup, +0.040 ns hold | ECO stage report |
+| setup, every mode, slow corner | no negative slack | +0.252 ns | sign-off |
+| hold, every mode, slow and fast corners | no negative slack | +0.076 ns | sign-off |
+| flow's own final slack | 50 ps setup, 20 ps hold | +0.101 ns setup, +0.060 ns hold | ECO stage report |
 | port budgets against the clock pad | the specification's budgets | pass (`sdc`) | sign-off |
-| port skew | 0.5 ns from the mean (1.5 ns in shift) | 0.433 ns in capture, 0.169 ns in func (`clk`), 1.397 ns in shift | sign-off |
-| clock slew at register pins | 150 ps at the typical corner | 126 ps | sign-off |
-| slew, load, fanout | tool limits | no miss; worst load 284.4 fF of 300 fF | sign-off |
+| port skew | 0.5 ns from the mean (1.5 ns in shift) | 0.475 ns in capture, 0.122 ns in func (`clk`), 1.437 ns in shift | sign-off |
+| clock slew at register pins | 150 ps at the typical corner | 149.34 ps | sign-off |
+| slew, load, fanout | tool limits | no miss; worst load 281.1 fF of 300 fF | sign-off |
 | placement, macros, grid, antennas | clean | pass | sign-off |
 | routing layers | signal routing on Metal1 to Metal5 | no routed wire above Metal5 outside the pads | `make routing_layers`; sign-off's item open as a `tool:` row |
 | DRC and LVS | no marker | DRC clean (main, extra and density rules), LVS 25 of 25 | sign-off |
-| static IR drop, sign-off | 1.6% per rail at the pass's power | VDD 0.691%, VSS 0.444% | sign-off |
-| static IR drop, own check | 2% per rail at 1.25 times, each half of the pass | VDD 0.865% and 0.825%, VSS 0.500% and 0.489% (groups A and B); sign-off's VDD scaled to 1.25 times is 0.864% | `make ir_drop` |
+| static IR drop, sign-off | 1.6% per rail at the pass's power | VDD 0.687%, VSS 0.443% | sign-off |
+| static IR drop, own check | 2% per rail at 1.25 times, each half of the pass | VDD 0.865% and 0.840%, VSS 0.499% and 0.483% (groups A and B); sign-off's VDD scaled to 1.25 times is 0.858% | `make ir_drop` |
 | die area | at most 7,868,025 um2 | 7,868,025 um2 (2,805 um square) | sign-off, goal |
 | utilization at the floorplan | 53%, within a point | 52.7% | `make check-floorplan` |
+| spare cells | at most 2% of cell area, every logic cell within 150 um of a group | 1.88%, farthest 137.3 um | `make check-floorplan` |
+| grid current density | kit's DC limits at 1.25 times, each half of the pass | worst 59.8% of the limit (a Metal1 rail) | `make current_density` |
+| decoupling capacitance | droop within the 5% allowance (estimate) | 2.05 nF added; charge-balance estimate 12.7% (open) | doc/power.rst |
 | flops behind clock gates | at least 92% | 98.72% | `make gated_flops` |
-| idle and capture-only power | at most 12% and 20% of full load | 3.81% and 4.80% of 59.0 mW of standard-cell power | `make power_ratios`, doc/power.rst |
+| idle and capture-only power | at most 12% and 20% of full load | 3.89% and 4.87% of 59.2 mW of standard-cell power | `make power_ratios`, doc/power.rst |
 | SRAM enables in a netlist simulation | only in a pass or capture | no enable outside its window, no BIST enable in the workload; 11,264 A-port and 1,024 B-port cycles in each bank, 551 in the results SRAM | `make sram_enables` |
 | MBIST on the final netlist | passes with the kit's SRAM models, finds faults | pass in 5,107 cycles from MBIST_START to `irq`; both stuck bits found with the own models | `make mbist_netlist mbist_fault_netlist` |
 | test-mode change rule (design review CR-6) | clean start after test mode | 17 of 17 checks, no unknown output, RTL and netlist | `make test_mode_change test_mode_change_netlist` |
@@ -77,15 +74,21 @@ byte-identical to that of commit c066da5.
 | scan shift through every chain | every chain | 4 chains of 1,779 and 1,780 flops pass | `make scan_shift` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation | `make tm2_spacing` |
 | bond pads on their slots | the specification's slot rule | 44 of 44 within 0.001 um | `make check_pinout` |
-| placed cells | about 31,000 (estimate) | 63,444 placed, 47,212 synthesized | sign-off |
+| placed cells | about 31,000 (estimate) | 64,963 placed, decap and fill aside (1,392 of them spares), 47,212 synthesized | sign-off |
 
 Rows marked "sign-off" come from the sign-off command in that run, and the
 others from the own checks that ran beside it, except the kit-model row.
 
 What stays open or unchecked:
 
-- release 1.1's sign-off verdict: the third run had not reached the sign-off
-  command when this was committed
+- the thin clock margins of release 1.1: clock slew 149.34 ps against 150 ps
+  (`u_nco.freq[20]`, driven by the tree buffer `clkbuf_3_3_0` of the NCO load
+  clock), shift port skew 1.437 ns against 1.5 ns and capture port skew
+  0.475 ns against 0.5 ns; they pass, but a later ECO near the NCO must
+  check them again
+- mutant 9 (`u_spi_slave.frame_write` never reset) survives in release 1.1's
+  run, though release 1.0's run did not name it, with the same RTL and
+  testbench; it was not studied and has no better test yet
 - the routing top-layer item, a 'tool:' row, tried again with signoff 1.6d
   on this layout
 - the supply droop: the decap on the die (2.05 nF) gives a charge-balance
@@ -102,13 +105,17 @@ What stays open or unchecked:
 - the global-route estimate is 0.14 ns more pessimistic than the routed
   extraction at the worst endpoint of this layout, and single endpoints differ
   by up to 0.5 ns either way (runs/rc_calibration.rst)
-- five mutants survive the testbench (three of 30 and two of the 20 in
-  control logic), and the mutants check passes its bars; none changes what
-  the ports show in legal use, by reasoning over the RTL and 60 bench runs
-  with identical logs, so no better test was found (runs/mutants.rst); no
-  formal proof was run
+- the mutants check passes its bars, but names six survivors in release
+  1.1's run: five that release 1.0's run also left (runs/mutants.rst), none
+  of which changes what the ports show in legal use, by reasoning over the
+  RTL and 60 bench runs with identical logs, so no better test was found and
+  no formal proof was run; and mutant 9, listed above
 - the spare flops are not marked dont_touch until the clock tree is built,
   because the tree builder stops on such a flop
+- the stricter antenna probe (a run-time view of the kit's antenna deck that
+  exempts only nets with a real diode) found no marker on the second run's
+  stream; it was not run on the release stream, which differs by the fourth
+  ECO round's four cells, and it is no part of `make signoff`
 
 Cells: synthesis gave 48,179 cells without buffers at `LANES` = 8 and 44,175 at
 `LANES` = 6, so the design uses six lanes, the setting nearest the estimate of
@@ -126,7 +133,7 @@ hierarchy to run.
 | release | commit | layout | sign-off |
 |---|---|---|---|
 | 1.0 | d0d8392 (flow of c066da5, rebuilt byte for byte by 23e3771) | no decap, no spare cells, plain fill | SIGNOFF OPEN, 29 passed, only the routing 'tool:' row open; setup +0.237 ns, hold +0.059 ns |
-| 1.1 | not closed (third run: fresh clone of 7c319a6, four ECO rounds) | 2.05 nF of decap, 87 spare groups, grid current density checked | sign-off verdict not yet in; partial sign-off on a byte-identical ECO database: slack, clocks and parasitics pass, setup +0.252 ns, hold +0.076 ns; flow's own +0.101 ns and +0.060 ns |
+| 1.1 | 7c319a6 (the run's checkout; later commits change only documents and run records) | 2.05 nF of decap, 87 spare groups of 16 cells, grid current density checked | SIGNOFF OPEN, 28 passed, only the routing 'tool:' row open; setup +0.252 ns, hold +0.076 ns; flow's own +0.101 ns and +0.060 ns |
 
 Release 1.0 in figures, from its clean run (runs/clean_signoff.rst): setup
 +0.237 ns and hold +0.059 ns in sign-off, flow's own final slack +0.075 ns
@@ -145,6 +152,10 @@ same targets there:
 Its flow has no spare or decap step, and its checks are those of that commit.
 A rebuild of d0d8392 through global route on this machine gave the setup WNS
 of -0.822 ns that its records give for that stage.
+
+Release 1.1 is rebuilt the same way from 7c319a6, or from a later commit
+that changes only documents and run records: one `make signoff` from a fresh
+clone of 7c319a6 rebuilt the second run's databases byte for byte.
 
 Neither release is signed off, so `signoff run --release` was not run: the
 release bars admit no open item, and the routing item is open.
@@ -179,11 +190,12 @@ the own checks at 3 threads (`CHECKS_THREADS`), whatever the core count.
 |---|---|---|---|---|
 | release 1.0, fresh clone of 23e3771 | 15 cores, 48 GiB | 1 h 58 min | 53 min | 2 h 51 min |
 | release 1.0, fresh clone of d0d8392 | a slower machine, core count not recorded | about 4 h 35 min by difference (clock tree 28 min, global route 34, detailed route 63, ECO fill about 75) | 1 h 55 min, of which the DRC decks 109 min | 6 h 30 min |
-| release 1.1 (runs/release_1_1.rst) | 15 cores, 48 GiB | 3 h 28 min to the end of the third ECO round, with a restart in the first, and 47 min of stream and fill | 1 h 27 min, of which the DRC decks 83 min | not one run: stopped and resumed twice (runs/release_1_1.rst) |
+| release 1.1, fresh clone of 7c319a6 (runs/release_1_1.rst, Third run) | 15 cores, 48 GiB | 5 h 11 min (clock tree 22 min, global route 36, detailed route 54, four ECO rounds 44, 29, 31 and 18, stream and fill 62) | 1 h 38 min, the DRC decks ending at 98 min | 6 h 50 min |
 
-The release 1.1 times are longer partly because decap adds devices to DRC and
-LVS and cells to detailed routing, and partly because other jobs shared the
-machine during its clock tree and global route (runs/release_1_1.rst).
+The release 1.1 times are longer because decap adds 62,935 fixed cells to
+every detailed route and devices to DRC and LVS, and because the ECO needs
+four rounds; only low-priority scratch jobs shared the machine during that
+run (runs/release_1_1.rst, Third run).
 
 ## Using the repository
 
