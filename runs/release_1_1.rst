@@ -15,8 +15,8 @@ ECO rounds of the flow (commits fdf9f1f and eb834b8). The clone did not change
 while it ran, and no stage was started, stopped or copied by hand. Only
 scratch jobs at lower priority shared the machine: a partial sign-off and a
 power report on the trial's fourth-round database, a partial run of the
-routing check on the same database (stopped by its 20-minute time-out, so it
-gave no result), and a stricter antenna probe (below).
+routing check on the same database (ended after 20 minutes by the time limit
+of the shell command that started it, so it gave no result), and a stricter antenna probe (below).
 
 Every stage up to the finish rebuilt the second run's databases byte for byte
 (``4_place.odb`` and ``final.odb`` have the same MD5 sums), and
@@ -104,10 +104,11 @@ The mutants check passed its bars with 26 of 30 mutants caught (one more
 proved equivalent) and 18 of 20 in control logic (two more proved
 equivalent). It names six survivors: 4, 18, 30, 93 and 98, which are the
 five that runs/mutants.rst studies, and 9 (``rtl/spi_slave.sv:80``,
-``u_spi_slave.frame_write`` never reset), which release 1.0's run did not
-name. The RTL and the testbench are unchanged, so the sign-off command's
-mutant outcome differs between the runs; mutant 9 was not studied in this
-session and has no better test yet.
+``u_spi_slave.frame_write`` never reset), which the second run's log names
+too and release 1.0's record does not. The RTL and the testbench are
+unchanged, so the sign-off command's mutant outcome differs between the
+releases; the cause was not looked into, and mutant 9 was not studied and has
+no better test yet.
 
 Every own check passed:
 
