@@ -146,13 +146,16 @@ $(WORKLOAD_DIR)/workload.log: $(WORKLOAD_DIR)/sim
 	$(call checks_run,$@,$(workload_run),^BENCH PASS)
 
 # Dump into a partial file and keep it only once the window has ended, since a
-# run that stops early leaves a short dump that make would otherwise take as done
+# run that stops early leaves a short dump that make would otherwise take as done.
+# The testbench's real variables are dropped from the dump. OpenSTA's read_vcd
+# skips a real's value and reads its identifier code as the next token, so a
+# real whose code begins with '#' stops it (stoll). The netlist has no real.
 $(WORKLOAD_DIR)/%.vcd: $(WORKLOAD_DIR)/workload.log
 	@python3 scripts/workload_windows.py $< $* $(WINDOW_MAX_NS) > $(WORKLOAD_DIR)/$*.window
 	@rm -f $@.part
 	$(call checks_run,$(WORKLOAD_DIR)/$*.dump.log,$(workload_run) $$(cat $(WORKLOAD_DIR)/$*.window) \
 	    +dump_file=$@.part,^workload_trace: window ends)
-	@mv $@.part $@
+	@awk '/^ *\$$var real /{next} /^r/{next} {print}' $@.part > $@.real && rm $@.part && mv $@.real $@
 
 sram_enables: $(WORKLOAD_DIR)/workload.log
 	$(call checks_run,$(WORKLOAD_DIR)/sram_enables.log,python3 scripts/sram_enables.py $<,^sram_enables: PASS)
