@@ -128,7 +128,7 @@ $(ECO_DIR)/eco.gds: $(FLOW_DIR)/eco_stream.hash
 		-rd gds_file=$(ECO_DIR)/eco_stream.gds -rd work_dir=$(ECO_DIR) \
 		-rd lef_files="$(STREAM_LEFS)" -rd cell_gds="$(STREAM_GDS)" > $(ECO_DIR)/logs/stream.log 2>&1 || \
 		{ tail -20 $(ECO_DIR)/logs/stream.log; exit 1; }
-	$(call RUN,eco_fill) $(KLAYOUT) -r flow/fill.py -rd input_file=$(ECO_DIR)/eco_stream.gds \
+	$(call RUN,eco_metal_fill) $(KLAYOUT) -r flow/fill.py -rd input_file=$(ECO_DIR)/eco_stream.gds \
 		-rd output_file=$@ -rd def_file=$(ECO_DIR)/eco.def -rd report_file=$(ECO_DIR)/reports/eco_fill.txt \
 		> $(ECO_DIR)/logs/fill.log 2>&1 || { tail -20 $(ECO_DIR)/logs/fill.log; exit 1; }
 	@grep "^fill: density\|^fill: window" $(ECO_DIR)/logs/fill.log
