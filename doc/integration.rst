@@ -633,14 +633,14 @@ Open items
 ----------
 
 The items below stand in the sign-off pending list. The routing item stands
-in both configurations. On release 1.1 it was the only open item (one
-``make signoff`` from a fresh clone of commit 7c319a6, SIGNOFF OPEN, run
-record "Release 1.1", Third run), and setup, hold, port skew, clock slew, the
-electrical limits, DRC, LVS and IR drop are met there. The droop and reach
-items are own checks of release 1.2's ``make signoff``; their figures are
-those of the power document (droop, release 1.1's ECO database, whose supply
-release 1.2 does not change) and of the release 1.2 development run (reach,
-run record "Release 1.2").
+in both configurations, and it is the only item of the sign-off command left
+open in either release: on release 1.1 (one ``make signoff`` from a fresh
+clone of commit 7c319a6, run record "Release 1.1", Third run) and on release
+1.2 (``make signoff`` at commit a82f58e on the databases built from an empty
+build folder at 8d500e0, run record "Release 1.2", Clean run). Setup, hold,
+port skew, clock slew, the electrical limits, DRC, LVS and IR drop are met in
+both. The droop and reach items are own checks of release 1.2's ``make
+signoff``, and the figures below are that run's.
 
 .. list-table::
    :header-rows: 1
@@ -662,8 +662,8 @@ run record "Release 1.2").
      - 418 logic cells lie over 150 um from every spare group with no used
        cell (farthest 636.5 um), round groups 3, 15 and 54 and 13 buffers
        placed after the floorplan check
-     - open; a later metal fix near those groups must take spares from a
-       group further away
+     - open, and a bar of release 1.2 that is not met; a later metal fix
+       near those groups must take spares from a group further away
 
 The routing item does not change a pin, a supply or a board rule in these
 notes.
@@ -691,7 +691,7 @@ global route with decap 36, detailed route 54, finish 5, the four ECO rounds
 44, 29, 31 and 18, the ECO stream and fill 62; run record "Release 1.1", Third
 run). Times scale with the machine: on the machine of release 1.2's clean run
 the detailed route took 109 minutes (run record "Release 1.2", Clean run). The
-views themselves take about a minute once the database exists.
+views themselves take about two minutes once the database exists.
 
 .. list-table::
    :header-rows: 1
@@ -726,7 +726,7 @@ written, with ``-dirty`` when the checkout had uncommitted changes. A view is
 written again only when its inputs change, so after a commit that changes none
 of them it keeps the earlier commit in its header. To stamp every view with the
 current commit, delete ``build/handoff/`` and run ``make views`` again, which
-takes about a minute. Nothing in ``build/`` is committed.
+takes about two minutes. Nothing in ``build/`` is committed.
 
 The pinout table and the power report are not among the views. The pinout
 document is regenerated from the final GDS and DEF with ``make pinout``, and

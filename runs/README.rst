@@ -229,3 +229,13 @@ this table.
      - 11 (routing check), 8 (DRC deck)
      - 1,043,741
      - release_1_2.rst
+   * - release 1.2 clean run: the flow and the metal ECO from an empty build folder at 8d500e0 over two sessions, then ``make signoff`` at a82f58e on that build folder, rebuilding no stage
+     - 8d500e0 (databases and stream), a82f58e (sign-off command and own checks)
+     - ECO stream with seal ring and fill, sign-off command and own checks: SIGNOFF OPEN, 29 checks passed, only the routing 'tool:' row open; frozen 15 of 15, 0 cells changed, 20 nets rerouted; own checks pass but the pending ``supply_droop`` and ``spare_reach`` rows
+     - +0.252 (sign-off), +0.101 (flow)
+     - 0.0
+     - +0.076 (sign-off), +0.060 (flow)
+     - 0
+     - 0 (DRC deck, main, extra and density rules)
+     - 1,043,741
+     - release_1_2.rst, signoff.csv

@@ -337,3 +337,195 @@ start. Every earlier stage's output is kept.
 
 The next session resumes with the same command, clone commit and build
 folder, and checks the MD5 sums above first.
+
+Second session
+~~~~~~~~~~~~~~
+
+The build folder and the clone were found as they were left. The MD5 sums of
+the nine flow databases and of the ECO database matched those above, so the
+same command was run again in the same clone at 02:43 UTC on 28 December, on
+CPUs 0 to 12. Make kept every stage and started with the release 1.2 stream,
+whose recipe streams and fills in one step. The stream took 18 s and the fill
+4,731 s (6.3 GB)::
+
+    fill: density Metal2     44.4% (limits 35 to 60%) ok
+    fill: window  Metal2     26.3% lowest, at (1200, 400) um (limit 25%) ok
+    fill: window  Metal3     27.5% lowest, at (1200, 400) um (limit 25%) ok
+    fill: wrote build/eco/eco.gds after 4726 s
+
+The stream's MD5 sum is ``c87d1b4b89c5fb811d4127bbe51e1b83``. It differs from
+the release candidate's (``f311f27f``) because KLayout writes the time of
+writing into the library header of a GDS file (here 28 December, 04:02:26).
+The held-mask check below compares shapes, not bytes.
+
+The sign-off command and the own checks started at 04:03. By 05:06 the
+sign-off command had passed lock, design, size, structure, frozen (15 of 15),
+placement, equivalence (6 of 6), antenna, crossings, parasitics, electrical,
+slack, corners, grid, coverage, power, gate simulation, macros, IR, mutants (2
+of 2) and LVS (25 of 25). The routing item was open only on its 'tool:' row,
+tried again with signoff 1.6d and unchanged::
+
+    OPEN  routing      4 of 5 items passed, 3090 s
+            fail top_layer: 24 nets above Metal5: busy on TopMetal2 at 2700.000 1877.000 um, ...
+
+Four own checks failed, all at the same line. Each reads a window of the
+workload's activity dump, and OpenSTA's ``read_vcd`` stopped::
+
+    power_ratios: reading idle activity
+    Error: power_ratios.tcl, 61 stoll
+    ir_drop: cancel activity from build/eco/checks/workload/cancel.vcd
+    Error: ir_drop.tcl, 43 stoll
+    supply_droop: reading cancel activity
+    Error: supply_droop.tcl, 75 stoll
+
+``current_density`` then found no current file of the IR run. The dump holds
+the testbench's real variables besides the netlist, and OpenSTA's VCD reader
+skips the value of a real and takes the identifier code after it as the next
+token. With the patched testbench, the real ``SPI_GAP_NS`` has the code
+``#Q+``, so the line ``r100 #Q+`` is read as a time, and the conversion throws.
+Release 1.1's own checks read dumps of the base testbench without this
+error. The patch adds testbench variables, which moves the codes, so the
+error follows the patch rather than the design (the base dumps' codes were not
+looked at here). Commit a82f58e drops the real variables from each dump as
+it is kept (the netlist has none). On those filtered dumps
+of this run, ``power_ratios`` passed with idle at 3.89% and capture at 4.87%
+of the 59.2 mW cancellation pass, release 1.1's figures. The other own checks
+that had ended passed: scan shift (4 chains), reset X, SRAM enables, gated
+flops (98.72%), MBIST on the netlist with and without faults, the test-mode
+change rule, TopMetal2 spacing, routing layers, pinout and the ECO timing,
+and ``spare_reach`` failed with its figure of the development run.
+
+Because these checks could no longer pass at 8d500e0, while the DRC decks of
+the sign-off command were still running, the make was stopped at 05:15:22
+with SIGTERM to its process group, and the DRC jobs of the sign-off command,
+which had left that group, were then ended. No database or stream was
+written after 04:02.
+
+Held masks and views on the clean run's stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's own stream is not part of the run, so it was built in a second
+clone of 8d500e0 on a byte copy of the run's ``build/flow`` (stream 19 s,
+fill 4,789 s, MD5 sum ``1401af3892f68384964634c841272101``), and the run's
+release 1.2 stream was copied beside it. ``make held-masks`` took 34 minutes
+and passed, with the 35 held layer and datatype pairs equal::
+
+    held_masks:   8/0   Metal1  XOR       3 polygons,        0.032 um2
+    held_masks:  10/0   Metal2  XOR      93 polygons,       98.432 um2
+    held_masks:  10/22  Metal2  XOR     120 polygons,      115.360 um2
+    held_masks:  19/0   Via1    XOR      11 polygons,        0.345 um2
+    held_masks:  29/0   Via2    XOR     114 polygons,        4.115 um2
+    held_masks:  30/0   Metal3  XOR      52 polygons,      195.507 um2
+    held_masks:  30/22  Metal3  XOR     179 polygons,      165.080 um2
+    held_masks: PASS every layer but Metal1 to Metal3, Via1 and Via2 is the same in both streams
+
+``make bad-held-masks`` adds one Metal4 square to the stream, and the check
+failed on it as it must (``held_masks: FAIL 1 held layers differ``).
+
+In the same clone, checked out at a82f58e, ``make views`` wrote release 1.2's
+13 hand-off views in ``build/handoff/`` and ``make views-base`` release 1.1's
+in ``build/handoff_base/``. Each timing model was written in an OpenROAD
+session of its own with only its corner loaded. The clock-to-output delay of
+``irq`` at the smallest load shows the three corners apart: 2.93 ns (fast),
+4.37 ns (typical) and 7.25 ns (slow).
+
+Run at a82f58e
+~~~~~~~~~~~~~~
+
+A fresh clone of commit a82f58e, which adds only the dump filter to the
+checks' makefile, ran the same ``make signoff SIGNOFF_FLAGS=--record`` on the
+same build folder from 05:15:42, on CPUs 0 to 12. The commits after 8d500e0
+change no RTL, testbench, flow, ECO-stage, constraint or sign-off file, so
+make found every flow and ECO stage's inputs unchanged by their hashes and
+rebuilt none of them. It ran the sign-off command and, beside it, every own
+check again, with new workload dumps, since those checks follow file dates
+and the clone was new. The flow databases of release 1.2 therefore come from
+the run that started at 8d500e0 from an empty build folder, and the sign-off
+command and the own checks from this run.
+
+The sign-off command ended at 07:08:27, after 113 minutes, of which the DRC
+decks took the longest (6,750 s)::
+
+    PASS  frozen       15 of 15 items passed, 333 s
+    PASS  equiv        6 of 6 items passed, 1625 s
+    PASS  slack        48 of 48 items passed, 1798 s
+    PASS  lvs          25 of 25 items passed, 2041 s
+    PASS  rtl          6 of 6 items passed, 2548 s
+    OPEN  routing      4 of 5 items passed, 2915 s
+    PASS  mutants      2 of 2 items passed, 3045 s
+    PASS  drc          3 of 3 items passed, 6750 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF OPEN sheetra_chip_eco1 (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
+
+The open item is the routing 'tool:' row alone. The goals on the frozen
+figures hold: 0 cells added, removed, moved or resized, and 20 nets rerouted
+against the bound of 20. Sign-off's slack equals release 1.1's: setup
++0.252 ns (functional and capture modes, slow corner) and hold +0.076 ns
+(shift mode, fast corner). Port skew (1.437 ns in shift, 0.475 ns in
+capture), clock slew (149.34 ps), IR drop (VDD 0.687%, VSS 0.443%), power
+(96.95 mW) and coverage (97.4% of lines, 92.1% of branches) are release
+1.1's figures too. The mutants check caught 26 of 30 mutants and 18 of 20 in
+control. The 22 recorded figures are in runs/signoff.csv under
+``sheetra_chip_eco1``.
+
+The own checks ended at 06:57:24, after 102 minutes::
+
+    power_ratios: PASS (idle 3.89%, capture 4.87% of 59.2 mW)
+    ir_drop: PASS in cancel and cancel_b (VDD 0.865% and 0.840%, VSS 0.499% and 0.483%)
+    current_density: PASS worst 59.8% of the limit at 1.25 times the power (cancel_b VDD Metal1 ...)
+    supply_droop: FAIL 88.2 mV (7.35%) at the step, 2 nH a pad, over the 5% allowance (59 s)
+    spare_reach: FAIL 418 logic cells lie over 150.0 um from every unused group, farthest 636.5 um (hold26067)
+    eco_timing: PASS every mode meets 0.050 ns setup and 0.020 ns hold
+    formal: every proof passed and every bad input failed
+    own checks: spare_reach failed and is listed as open
+    own checks: supply_droop failed and is listed as open
+    own checks: PASS, 2 listed open
+
+Scan shift (4 chains of 1,779 and 1,780 flops), reset X (421 cycles), SRAM
+enables, gated flops (98.72%), MBIST on the netlist (5,107 cycles from
+MBIST_START to ``irq``) and with stuck bits, the test-mode change rule (17 of
+17 checks, RTL and netlist), TopMetal2 spacing, routing layers, the pinout
+(44 of 44 bond pads) and the floorplan check (52.7%, farthest logic cell
+137.3 um from a spare group) passed, and each check's bad input failed. The
+two failures are the pending rows ``supply_droop`` and ``spare_reach``. The
+first is an estimate that the task allows to stay open with its figure. The
+second is a bar of the release that this run does not meet: a metal-only
+change cannot add spare groups, and the three groups that the ECO takes
+cells from were the only groups within 150 um of 405 of those cells (the
+other 13 were out of reach on release 1.1 already).
+
+.. list-table:: Times of the whole run (8 threads for the flow, 12 sign-off jobs)
+   :header-rows: 1
+
+   * - part
+     - from
+     - to
+     - time
+   * - flow to the release 1.1 database, the metal ECO and the first 44 minutes of a fill that was cut, at 8d500e0
+     - 18:30, 27 December
+     - 02:16, 28 December
+     - 7 h 46 min
+   * - release 1.2 stream and fill, first sign-off, at 8d500e0
+     - 02:43
+     - 05:15
+     - 2 h 32 min, of which the stream and fill 1 h 19 min
+   * - sign-off command and own checks, at a82f58e
+     - 05:15
+     - 07:08
+     - 1 h 53 min
+
+Stricter antenna view
+~~~~~~~~~~~~~~~~~~~~~
+
+``make antenna-strict`` ran the kit's antenna deck with only real diodes
+exempt on a copy of the run's release 1.2 stream (MD5 sum ``c87d1b4b``). Its
+first run, at 8d500e0, computed for 80 minutes and then lost its report,
+because KLayout placed the relative report path under the input's folder and
+still ended with status 0, so make printed an empty marker count. Commit
+e7f055c gives KLayout absolute paths and fails when no report is written. The
+second run took 5,111 s and 3.9 GB and wrote no marker on any of its 31 rule
+categories (Ant.a to Ant.i)::
+
+    antenna-strict: 0 markers in build/eco/antenna_strict/antenna.lyrdb
+
+The 20 rerouted nets therefore break no antenna rule in this view either.

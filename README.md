@@ -27,39 +27,41 @@ register's bits 15:8 read the metal revision 0x02 (doc/interface.rst,
 Interrupt and ID register). Six spare cells were rewired and 20 nets routed on
 Metal2 and Metal3; every layer from Via3 up, the base layers, the placement
 and the clock tree are those of release 1.1 (doc/integration.rst, Release 1.2
-on the spares). Release 1.2 is **not yet closed**. Its `make signoff
-SIGNOFF_FLAGS=--record` from a fresh clone of commit 8d500e0 with an empty
-`build/` started on 27 December and spans sessions, because this machine runs
-the flow about twice as slowly as the one that ran release 1.1
-(runs/release_1_2.rst, Clean run); the flow stages it has rebuilt so far
-report the figures of release 1.1, and its metal ECO gave a database equal
-byte for byte to the release candidate's, with 0 rule markers round the 20
-changed nets and flow slack of +0.101 ns setup and +0.060 ns hold (functional
-mode). The stage's development runs on release 1.1's build folder gave 0
-routing markers round the changed nets, frozen 15 of 15 and equivalence 6 of 6
-items, and flow timing of +0.094 ns setup (capture) and +0.060 ns hold on the
-ECO database.
+on the spares). Its `make signoff SIGNOFF_FLAGS=--record` spanned two
+sessions (runs/release_1_2.rst, Clean run). A fresh clone of 8d500e0 built
+the release 1.1 database, the metal ECO and its stream from an empty
+`build/`. Four own checks could not read that run's activity dumps, so a
+fresh clone of a82f58e, which fixes only that, ran the same command on the
+same build folder, rebuilt no stage, and ran the sign-off command and the own
+checks again. That run ends in SIGNOFF OPEN with 29 checks passed and only
+the routing 'tool:' row open, with `frozen` (15 of 15), `equiv` (6 of 6) and
+`rtl` passing, 0 cells added, removed, moved or resized and 20 nets rerouted.
+Every own check passes except two pending rows, the supply droop estimate and
+the reach of the unused spare groups. The second is a bar of release 1.2 that
+is not met, so release 1.2 is **not closed** to its own bars.
 
 The picture above shows the release 1.1 ECO database, whose layout release
 1.2 keeps but for the six spares and 20 nets. The figures below are release
-1.1's, from one `make signoff SIGNOFF_FLAGS=--record` of a fresh clone of
-commit 7c319a6 with an empty `build/` (runs/release_1_1.rst, Third run): its
-sign-off command and the own checks that ran beside it, except the kit-model
-row. Release 1.1 is closed to release 1.0's bar: SIGNOFF OPEN with only the
-routing 'tool:' row open.
+1.2's, from the run at a82f58e on the databases that the run at 8d500e0 built
+(runs/release_1_2.rst, Run at a82f58e): its sign-off command and the own
+checks that ran beside it, except where the source says otherwise. Release
+1.1's figures are equal wherever a row does not name them.
 
 | target | requirement | measured | source |
 |---|---|---|---|
 | pass length | at most 1,030 cycles | 1,024 cycles | sign-off, bench `workload` |
 | testbench on RTL | every run passes | 12 of 12 runs, 17 of 17 items | sign-off |
-| testbench on the kit's SRAM models | every run passes | 11 of 11 runnable runs, logs identical to the own models; the fault run needs the own models' stuck-bit hook | `make bench-kit-models` at an earlier commit (runs/kit_models.rst) |
+| testbench on the kit's SRAM models | every run passes | 11 of 11 runnable runs, logs identical to the own models; the fault run needs the own models' stuck-bit hook | `make bench-kit-models` on the base testbench at an earlier commit (runs/kit_models.rst); not run on the patched testbench |
 | coverage | 90% of lines and branches | 97.4% of lines, 92.1% of branches | sign-off |
 | mutants | 85% of all, 70% in control | 26 of 30, 18 of 20 | sign-off |
 | gate simulation | synthesized and final netlist | 24 of 24 items | sign-off |
 | equivalence, RTL match, structure, crossings | clean | pass | sign-off |
 | setup, every mode, slow corner | no negative slack | +0.252 ns | sign-off |
 | hold, every mode, slow and fast corners | no negative slack | +0.076 ns | sign-off |
-| flow's own final slack | 50 ps setup, 20 ps hold | +0.101 ns setup, +0.060 ns hold | ECO stage report |
+| flow's own final slack | 50 ps setup, 20 ps hold | +0.101 ns setup (functional), +0.094 ns (capture), +0.060 ns hold | `make eco-checks` (`eco_timing`) on the ECO database |
+| frozen figures of release 1.1 | no cell added, removed, moved or resized; at most 20 nets rerouted | 0, 0, 0, 0; 20 nets; 15 of 15 frozen items | sign-off, goals |
+| antennas, the kit's stricter view | no marker on the release 1.2 stream | 0 markers on rules Ant.a to Ant.i | `make antenna-strict` on the run's stream, beside the run (runs/release_1_2.rst) |
+| held masks | Via3 and every layer above it unchanged | 35 held layer and datatype pairs equal; changes on Metal1 to Metal3, Via1 and Via2 only | `make held-masks` on the run's stream, beside the run (runs/release_1_2.rst) |
 | port budgets against the clock pad | the specification's budgets | pass (`sdc`) | sign-off |
 | port skew | 0.5 ns from the mean (1.5 ns in shift) | 0.475 ns in capture, 0.122 ns in func (`clk`), 1.437 ns in shift | sign-off |
 | clock slew at register pins | 150 ps at the typical corner | 149.34 ps | sign-off |
@@ -72,8 +74,9 @@ routing 'tool:' row open.
 | die area | at most 7,868,025 um2 | 7,868,025 um2 (2,805 um square) | sign-off, goal |
 | utilization at the floorplan | 53%, within a point | 52.7% | `make check-floorplan` |
 | spare cells | at most 2% of cell area, every logic cell within 150 um of a group | 1.88%, farthest 137.3 um | `make check-floorplan` |
+| spares after the ECO | every logic cell within 150 um of an unused group | 6 cells used in 3 of 87 groups; 418 logic cells over 150 um, farthest 636.5 um (open) | `make eco-checks` (`spare_reach`), pending row |
 | grid current density | kit's DC limits at 1.25 times, each half of the pass | worst 59.8% of the limit (a Metal1 rail) | `make current_density` |
-| decoupling capacitance | droop within the 5% allowance (estimate) | 2.05 nF added; ngspice transient of package, grid and die: 7.35% at an assumed 2.0 nH a core pad, 5% at 1.16 nH (open) | `make supply_droop` on the same ECO database, later (doc/power.rst, Supply droop) |
+| decoupling capacitance | droop within the 5% allowance (estimate) | 2.05 nF added; ngspice transient of package, grid and die: 7.35% at the step and 7.26% in steady passes at an assumed 2.0 nH a core pad, 5% at 1.16 nH (open) | `make supply_droop`, pending row (doc/power.rst, Supply droop) |
 | flops behind clock gates | at least 92% | 98.72% | `make gated_flops` |
 | idle and capture-only power | at most 12% and 20% of full load | 3.89% and 4.87% of 59.2 mW of standard-cell power | `make power_ratios`, doc/power.rst |
 | SRAM enables in a netlist simulation | only in a pass or capture | no enable outside its window, no BIST enable in the workload; 11,264 A-port and 1,024 B-port cycles in each bank, 551 in the results SRAM | `make sram_enables` |
@@ -83,31 +86,31 @@ routing 'tool:' row open.
 | scan shift through every chain | every chain | 4 chains of 1,779 and 1,780 flops pass | `make scan_shift` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation | `make tm2_spacing` |
 | bond pads on their slots | the specification's slot rule | 44 of 44 within 0.001 um | `make check_pinout` |
-| placed cells | about 31,000 (estimate) | 64,963 placed, decap and fill aside (1,392 of them spares), 47,212 synthesized | sign-off |
+| placed cells | about 31,000 (estimate) | 64,963 placed, decap and fill aside (1,392 of them spares), 47,314 synthesized from the patched RTL (47,212 in release 1.1) | sign-off |
 
 Rows marked "sign-off" come from the sign-off command in that run, and the
-others from the own checks that ran beside it, except the kit-model row.
+others from the own checks that ran beside it, except the kit-model,
+stricter antenna and held-mask rows.
 
 What stays open or unchecked:
 
-- release 1.2's sign-off from an empty build folder has not ended (see
-  above), so its sign-off figures, its own checks on the release 1.2 layout,
-  the hand-off views and the spare picture of release 1.2 are still to come
-- the kit's stricter antenna view on a release 1.2 stream: a run on the
-  release candidate's stream did not end before its machine was replaced, so
-  no result exists yet; the held-mask probe passed on that stream
+- release 1.2's sign-off run is not one run from an empty build folder at
+  one commit: the databases come from the run at 8d500e0, and the sign-off
+  command and own checks from the run at a82f58e on that build folder, which
+  rebuilt no stage. No run of a82f58e from an empty build folder was made,
+  because it takes about ten hours on this machine
 - the supply droop at the start of a pass: 88.2 mV, 7.35% of the supply,
   against the 5% allowance with an assumed package of 2.0 nH and 80 mOhm a
   core pad; the lumped model reaches 5% at 1.16 nH, which the integration
   notes set as the package bound (doc/power.rst, Supply droop; own check
   `supply_droop`, a pending row). It is an estimate from a lumped model
-- the reach of the unused spare groups on the release 1.2 database: 418 logic
-  cells lie over 150 um from every group that has no used cell (farthest
-  636.5 um); 13 of them already did on release 1.1 (own check `spare_reach`,
-  a pending row)
-- the routing top-layer item, a 'tool:' row in each configuration, unchanged
-  with signoff 1.6d on release 1.1; the clean run's sign-off tries it again on
-  release 1.2
+- the reach of the unused spare groups on the release 1.2 database, a bar of
+  release 1.2 that is not met: 418 logic cells lie over 150 um from every
+  group that has no used cell (farthest 636.5 um); 13 of them already did on
+  release 1.1, and a metal-only change cannot add groups (own check
+  `spare_reach`, a pending row)
+- the routing top-layer item, a 'tool:' row in each configuration, tried
+  again with signoff 1.6d on release 1.1 and on release 1.2, unchanged
 - the thin clock margins of release 1.1, which release 1.2 keeps: clock slew
   149.34 ps against 150 ps (`u_nco.freq[20]`), shift port skew 1.437 ns
   against 1.5 ns and capture port skew 0.475 ns against 0.5 ns
@@ -116,9 +119,9 @@ What stays open or unchecked:
   runs/mutants.rst), under the shared model settings and a bound on the
   `spi_sck` pin from the interface specification; that a reset between two
   `clk` edges is covered by the unit proofs is argued, not proved. The proofs
-  of the assumptions behind mutants 4 and 18 came after release 1.2's commit,
-  so its sign-off run ran the earlier set. Sign-off's own check still counts
-  the survivors
+  of the assumptions behind mutants 4 and 18 came after 8d500e0 and ran in
+  the release 1.2 run at a82f58e. Sign-off's own check still counts the
+  survivors
 - the current-density check uses the kit's limits, which hold for 105 C, at
   the 125 C slow corner without derating, and judges no edge that lies only on
   a cell, SRAM or pad pin
@@ -130,10 +133,10 @@ What stays open or unchecked:
   endpoints differ by up to 0.5 ns either way (runs/rc_calibration.rst)
 - the spare flops are not marked dont_touch until the clock tree is built,
   because the tree builder stops on such a flop
-- the landing checks (`bash .ci/run`) aim at 20 minutes; their last run, of
-  commit fb8c34c, took 33 minutes on six cores at low priority beside a
-  release run, of which the sign-off command's mutants check took 29, so the
-  aim is not shown
+- the landing checks (`bash .ci/run`) aim at 20 minutes; the landing run of
+  commit ab5cfd0 took 1,509 s (25 minutes), and a run of fb8c34c here took 33
+  minutes on six cores at low priority beside a release run, of which the
+  sign-off command's mutants check took 29, so the aim is not shown
 
 Cells: synthesis gave 48,179 cells without buffers at `LANES` = 8 and 44,175 at
 `LANES` = 6, so the design uses six lanes, the setting nearest the estimate of
@@ -152,7 +155,7 @@ hierarchy to run.
 |---|---|---|---|---|
 | 1.0 | d0d8392 (flow of c066da5, rebuilt byte for byte by 23e3771) | 0x01 | no decap, no spare cells, plain fill | SIGNOFF OPEN, 29 passed, only the routing 'tool:' row open; setup +0.237 ns, hold +0.059 ns |
 | 1.1 | 7c319a6 (the run's checkout; later commits change only documents and run records) | 0x01 | 2.05 nF of decap, 87 spare groups of 16 cells, grid current density checked | SIGNOFF OPEN, 28 passed, only the routing 'tool:' row open; setup +0.252 ns, hold +0.076 ns; flow's own +0.101 ns and +0.060 ns |
-| 1.2 | 8d500e0 (later commits add proofs in formal/, run the landing checks in lanes and change documents; no design, flow or sign-off file) | 0x02 | release 1.1's base layers with six spare cells rewired on Metal1 to Metal3 and Via1, Via2: `irq` on a refused command, metal revision 0x02 | not yet closed: its run from an empty build folder spans sessions and has not ended |
+| 1.2 | a82f58e (the sign-off run's checkout; its databases were built at 8d500e0, and the commits between change no design, flow or sign-off file; later commits change the stricter antenna target, a log name and documents) | 0x02 | release 1.1's base layers with six spare cells rewired on Metal1 to Metal3 and Via1, Via2: `irq` on a refused command, metal revision 0x02 | SIGNOFF OPEN, 29 passed, only the routing 'tool:' row open; setup +0.252 ns, hold +0.076 ns; flow's own +0.101 ns and +0.060 ns; own checks pass but the pending `supply_droop` and `spare_reach` rows, so not closed |
 
 Release 1.0 in figures, from its clean run (runs/clean_signoff.rst): setup
 +0.237 ns and hold +0.059 ns in sign-off, flow's own final slack +0.075 ns
@@ -194,7 +197,7 @@ To rebuild every hand-off view of release 1.2 from a clean checkout, run
 (synthesis, floorplan, power grid, placement with the spare groups, clock
 tree, global route, decap, detailed route, finish, four ECO rounds), then the
 release 1.2 metal ECO with its stream, seal ring and fill. The views take
-about a minute more and land in `build/handoff/`; `make views-base` writes
+about two minutes more and land in `build/handoff/`; `make views-base` writes
 release 1.1's into `build/handoff_base/` (it also needs release 1.1's own
 stream):
 
@@ -223,6 +226,7 @@ the own checks at 3 threads (`CHECKS_THREADS`), whatever the core count.
 | release 1.0, fresh clone of 23e3771 | 15 cores, 48 GiB | 1 h 58 min | 53 min | 2 h 51 min |
 | release 1.0, fresh clone of d0d8392 | a slower machine, core count not recorded | about 4 h 35 min by difference (clock tree 28 min, global route 34, detailed route 63, ECO fill about 75) | 1 h 55 min, of which the DRC decks 109 min | 6 h 30 min |
 | release 1.1, fresh clone of 7c319a6 (runs/release_1_1.rst, Third run) | 15 cores, 48 GiB | 5 h 11 min (clock tree 22 min, global route 36, detailed route 54, four ECO rounds 44, 29, 31 and 18, stream and fill 62) | 1 h 38 min, the DRC decks ending at 98 min | 6 h 50 min |
+| release 1.2, fresh clones of 8d500e0 and a82f58e on one build folder (runs/release_1_2.rst, Clean run) | 15 cores at 2.0 GHz, 47 GiB, a slower machine | 7 h 1 min to the metal ECO (clock tree 31 min, global route 37, detailed route 109, four ECO rounds 91, 48, 44 and 30, metal ECO 11), then the release 1.2 stream and fill 79 | 1 h 53 min, the DRC decks ending at 113 min | 12 h 11 min of run time over two sessions, of which a fill cut at the first session's end took 44 min and a first sign-off at 8d500e0, stopped, 72 min |
 
 The release 1.1 times are longer because decap adds 62,935 fixed cells to
 every detailed route and devices to DRC and LVS, and because the ECO needs
