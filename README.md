@@ -134,9 +134,9 @@ What stays open or unchecked:
 - the spare flops are not marked dont_touch until the clock tree is built,
   because the tree builder stops on such a flop
 - the landing checks (`bash .ci/run`) aim at 20 minutes; the landing run of
-  commit ab5cfd0 took 1,509 s (25 minutes), and a run of fb8c34c here took 33
-  minutes on six cores at low priority beside a release run, of which the
-  sign-off command's mutants check took 29, so the aim is not shown
+  commit ab5cfd0 took 1,509 s (25 minutes), and a run of 960c284 here took
+  1,773 s on twelve cores, of which the base configuration's bench, coverage
+  and mutants step took 1,506 s, so the aim is not shown
 
 Cells: synthesis gave 48,179 cells without buffers at `LANES` = 8 and 44,175 at
 `LANES` = 6, so the design uses six lanes, the setting nearest the estimate of
