@@ -67,7 +67,12 @@ module host_regs #(
     localparam logic [7:0] ADDR_CANCEL_RESIDUAL = 8'h0A;
     localparam logic [7:0] ADDR_JOB             = 8'h10;
 
-    localparam logic [23:0] CHIP_ID = 24'h534201;
+    // Device code in ID bits 31:16 and the revision in bits 15:8. The revision counts in
+    // binary from 1, the layers of releases 1.0 and 1.1, and goes up by one with each release
+    // that changes any layer.
+    localparam logic [15:0] DEVICE_CODE = 16'h5342;
+    localparam logic [7:0]  REVISION    = 8'h03;
+    localparam logic [23:0] CHIP_ID     = {DEVICE_CODE, REVISION};
     localparam logic [7:0]  LANE_COUNT = 8'(LANES);
 
     // Receive write words
@@ -182,6 +187,12 @@ module host_regs #(
     assign status_set[9]  = ev_mbist_done;
     assign status_set[10] = ev_mbist_fail;
 
+    // irq follows DONE and MBIST_DONE from their next state, and the four refusal flags
+    // from their register outputs, one cycle after the flag (interface specification,
+    // Interrupt).
+    logic irq_refusal;
+
+    assign irq_refusal  = status_flags[3] | status_flags[4] | status_flags[5] | status_flags[7];
     assign status_clear = write_status ? wr_data[10:1] : 10'd0;
     assign status_next  = (status_flags & ~status_clear) | status_set;
 
@@ -192,7 +203,7 @@ module host_regs #(
             busy         <= 1'b0;
         end else begin
             status_flags <= status_next;
-            irq          <= status_next[1] | status_next[9];
+            irq          <= status_next[1] | status_next[9] | irq_refusal;
             busy         <= list_busy | mbist_running;
         end
     end

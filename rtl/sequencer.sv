@@ -147,7 +147,7 @@ module sequencer #(
     logic [3:0]  cancel_bin;
     logic [4:0]  cancel_prn;
     logic [23:0] settle_cycles;
-    logic [4:0]  search_bin_end;
+    logic [5:0]  search_bin_end;
     logic        search_valid;
     logic        cancel_valid;
 
@@ -162,9 +162,10 @@ module sequencer #(
     assign cancel_prn       = job_entry[4:0];
     assign settle_cycles    = job_entry[23:0];
 
-    assign search_bin_end = 5'(search_first_bin) + search_bins;
+    // The end bin is formed in six bits, so that a first bin plus bin count of up to 46 does not wrap
+    assign search_bin_end = 6'(search_first_bin) + 6'(search_bins);
     assign search_valid   = (search_passes != 9'd0) && (search_bins != 5'd0) &&
-                            (search_bin_end <= 5'd16) && (search_phase <= 12'd4091);
+                            (search_bin_end <= 6'd16) && (search_phase <= 12'd4091);
     assign cancel_valid   = cancel_phase <= 12'd4091;
 
     // Find the next PRN of the mask
@@ -219,7 +220,7 @@ module sequencer #(
     logic        watchdog_expired;
 
     assign bin_done         = (sweep_pass + 9'd1) == search_passes;
-    assign last_bin         = (5'(pass_bin) + 5'd1) == search_bin_end;
+    assign last_bin         = (6'(pass_bin) + 6'd1) == search_bin_end;
     assign search_done      = bin_done && last_bin && !next_prn_found;
     assign watchdog_expired = capture_count >= watchdog_limit;
 

@@ -22,7 +22,7 @@ module test_mode_tb;
     localparam logic [31:0] ST_DONE = 32'h002;
     localparam logic [31:0] ST_FLAGS = 32'h7FE;
     localparam logic [31:0] WATCHDOG_RESET = 32'd32768;
-    localparam logic [23:0] ID_CODE = 24'h534201;
+    localparam logic [23:0] ID_CODE = 24'h534203;
 
     // Words written in test mode, none of them a reset value
     localparam logic [31:0] TEST_WATCHDOG = 32'hDEAD_BEEF;
