@@ -150,7 +150,9 @@ themselves.
 
 Hold ``rst_n`` low while the supplies ramp, and release it once both supplies
 are in range. The ``clk`` domain leaves reset only once ``clk`` runs, three
-cycles after ``rst_n`` rises. In normal operation ``rst_n`` may rise at any time
+cycles after ``rst_n`` rises. Start ``clk`` before ``rst_n`` rises: a write word
+that ends while ``clk`` is stopped after ``rst_n`` rises can be obeyed once
+``clk`` runs. In normal operation ``rst_n`` may rise at any time
 relative to ``clk``, because it is released through the reset synchronizers.
 The minimum length of each reset and what follows it are given in the interface
 specification (Resets):
@@ -167,8 +169,8 @@ specification (Resets):
      - 100 ns
      - runs 3 ``clk`` cycles after ``rst_n`` rises (two-flop synchronizer, then
        the core reset flop)
-     - runs at once, but a frame already under way is ignored until
-       ``spi_cs_n`` is high
+     - runs at once, but a frame already under way is ignored, with
+       ``spi_miso`` low, until ``spi_cs_n`` is high
      - reset until the next recording
    * - CORE_RESET (CONTROL bit 2)
      - 16 ``clk`` cycles (fixed)
@@ -301,9 +303,12 @@ given, so synchronize each of them on the host.
      - falls
      - in reset
    * - ``irq``
-     - STATUS.DONE or STATUS.MBIST_DONE is set
-     - when the job list ends, normally or not, or MBIST finishes
-     - when you have cleared both flags (write 1 to STATUS bits 1 and 9)
+     - STATUS.DONE, STATUS.MBIST_DONE or a refusal flag (ERR_LIST_WRITE,
+       ERR_START, ERR_MBIST_START, ERR_RESULT_READ) is set
+     - when the job list ends, normally or not, when MBIST finishes, or on a
+       refused command
+     - when you have cleared all of them (write 1 to STATUS bits 1, 3, 4, 5, 7
+       and 9)
      - low
    * - ``busy``
      - the job list or MBIST runs (STATUS.BUSY)
@@ -317,8 +322,8 @@ given, so synchronize each of them on the host.
      - once the 16,384 samples are recorded, or on a watchdog expiry or ABORT
      - low
 
-MBIST_FAIL does not hold ``irq`` high, so ``irq`` falls once MBIST_DONE is
-cleared even if MBIST_FAIL stays set.
+MBIST_FAIL does not hold ``irq`` high, so ``irq`` falls once MBIST_DONE and
+any refusal flag are cleared even if MBIST_FAIL stays set.
 
 Test and MBIST
 --------------
@@ -632,15 +637,18 @@ droop are given in the power document (Decoupling capacitance).
 Open items
 ----------
 
-The items below stand in the sign-off pending list. The routing item stands
-in both configurations, and it is the only item of the sign-off command left
-open in either release: on release 1.1 (one ``make signoff`` from a fresh
-clone of commit 7c319a6, run record "Release 1.1", Third run) and on release
-1.2 (``make signoff`` at commit a82f58e on the databases built from an empty
-build folder at 8d500e0, run record "Release 1.2", Clean run). Setup, hold,
-port skew, clock slew, the electrical limits, DRC, LVS and IR drop are met in
-both. The droop and reach items are own checks of release 1.2's ``make
-signoff``, and the figures below are that run's.
+Release 1.3 is laid out by a new run of the whole flow, which has not yet
+reached sign-off, so the figures in these notes are those of release 1.2's
+layout until that run ends. The items below are those of release 1.2's sign-off
+run. The routing item is the only item of the sign-off command left open on
+release 1.1 (one ``make signoff`` from a fresh clone of commit 7c319a6, run
+record "Release 1.1", Third run) and on release 1.2 (``make signoff`` at commit
+a82f58e on the databases built from an empty build folder at 8d500e0, run
+record "Release 1.2", Clean run). Setup, hold, port skew, clock slew, the
+electrical limits, DRC, LVS and IR drop are met in both. The droop and reach
+items are own checks of release 1.2's ``make signoff``, and the figures below
+are that run's. The routing and droop items stand in the sign-off pending
+list.
 
 .. list-table::
    :header-rows: 1
@@ -680,12 +688,11 @@ margin. Place the board's decoupling next to the core supply pads.
 Hand-off views
 --------------
 
-``make views`` builds every view of release 1.2 from a clean checkout into
-``build/handoff/``, writing them from the release 1.2 database (rules in
-``flow/views.mk``), and ``make views-base`` builds release 1.1's into
-``build/handoff_base/``. From a clean checkout, ``make views`` first runs the
-whole flow up to the release 1.1 ECO database and then the metal ECO with its
-stream, seal ring and fill. For release 1.1 the flow took 5 hours 11 minutes at
+``make views`` builds every view from a clean checkout into
+``build/handoff/``, writing them from the flow's final database (rules in
+``flow/views.mk``). From a clean checkout, ``make views`` first runs the whole
+flow up to the final stream with its seal ring and fill. The views of release
+1.2 are built in the same way at commit a82f58e. For release 1.1 the flow took 5 hours 11 minutes at
 8 threads on a machine of 15 cores (synthesis to placement 10 minutes, tree 22,
 global route with decap 36, detailed route 54, finish 5, the four ECO rounds
 44, 29, 31 and 18, the ECO stream and fill 62; run record "Release 1.1", Third

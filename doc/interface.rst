@@ -66,7 +66,7 @@ bits      command field
 In a write frame each following word is written to ``A``, ``A+1`` and so on
 (modulo 256) when its 32nd bit is sampled. In a read frame word 1 is a
 turnaround word, and word ``n`` (``n`` of 2 or more) returns register
-``A+n-2``. ``spi_mosi`` is ignored after the command in a read frame.
+``A+n-2`` (modulo 256). ``spi_mosi`` is ignored after the command in a read frame.
 ``spi_miso`` is low during the command and turnaround words and while
 ``spi_cs_n`` is high. A word cut short by ``spi_cs_n`` rising is discarded.
 Frames need ``spi_cs_n`` high for at least 100 ns between them and 50 ns from
@@ -80,20 +80,22 @@ Registers
 ---------
 
 Registers are 32 bits wide. Unlisted addresses read zero and ignore writes.
+Registers without a stated reset value, and the job list, reset to zero. Write
+CARRIER_BASE and CARRIER_STEP only while ``busy`` is low.
 
 ======== ================= ===== ===========================================
 address  name              type  content
 ======== ================= ===== ===========================================
-0x00     ID                RO    0x5342 in bits 31:16, metal revision in
-                                 15:8, ``LANES`` in 7:0 (see ID register)
+0x00     ID                RO    0x5342 in bits 31:16, revision in 15:8,
+                                 ``LANES`` in 7:0 (see ID register)
 0x01     CONTROL           WO    commands, reads zero
 0x02     STATUS            W1C   state and sticky flags
 0x03     WATCHDOG          RW    capture watchdog limit in ``clk`` cycles,
                                  reset value 32768
 0x04     CARRIER_BASE      RW    carrier word of bin 0, reset 0
 0x05     CARRIER_STEP      RW    carrier word step per bin, reset 0
-0x06     RESULT_ADDR       RW    bits 8:0, entry to copy; a write starts the
-                                 copy
+0x06     RESULT_ADDR       RW    bits 8:0, entry to copy, bits 31:9 read
+                                 zero; a write starts the copy
 0x07     RESULT_LO         RO    bits 31:0 of the copied entry
 0x08     RESULT_HI         RO    bits 63:32 of the copied entry
 0x09     CANCEL_POWER      RO    lane 0 power of the last MEASURE pass, 20 bits
@@ -133,7 +135,8 @@ bits    name              type  meaning
 9       MBIST_DONE        W1C   MBIST finished (pin ``irq``)
 10      MBIST_FAIL        W1C   MBIST found a mismatch
 11      MBIST_RUNNING     RO    MBIST runs
-15:12   JOB_INDEX         RO    entry being run, or the last one run
+15:12   JOB_INDEX         RO    entry being run, or the last one decoded,
+                                an END or invalid entry included
 31:16   PASS_COUNT        RO    passes finished since the last START
 ======= ================= ===== =============================================
 
@@ -144,16 +147,16 @@ ID register
 bits            content
 =============== ===================================================
 31:16           device code 0x5342
-15:8            metal revision, a binary count: 0x01 for the base
-                layers of releases 1.0 and 1.1, 0x02 for release 1.2,
-                and one more for each later metal-only change
+15:8            revision, a binary count: 0x01 for releases 1.0 and
+                1.1, 0x02 for release 1.2, 0x03 for release 1.3, and
+                one more for each later release that changes a layer
 7:0             ``LANES`` (6)
 =============== ===================================================
 
-With six lanes, release 1.1 reads 0x53420106 and release 1.2 reads
-0x53420206. Host software
-that needs to know the part reads bits 15:8 and treats any value above the one
-that it knows as that value or later.
+With six lanes, release 1.1 reads 0x53420106, release 1.2 reads 0x53420206
+and release 1.3 reads 0x53420306. Host software that needs to know the part
+reads bits 15:8 and treats any value above the one that it knows as that value
+or later.
 
 Interrupt
 ~~~~~~~~~
@@ -183,25 +186,30 @@ or rises as for any refusal. That case cannot come from the SPI link, because
 the refused command and the W1C are separate words, at least 32 ``spi_sck``
 periods apart. The nearest case, a refused command followed by a W1C of its
 flag in the next word of the same frame, gives an ``irq`` pulse of about 32
-``spi_sck`` periods. A word that arrives while the ``clk`` domain is in
-reset is dropped, so a command sent then sets no flag and does not raise
-``irq``; one taken in the first cycle after the reset is refused or obeyed as
-at any other time. The other flags (ERR_WATCHDOG, ERR_JOB, ABORTED,
+``spi_sck`` periods. A word that arrives during a CORE_RESET is
+dropped, so a command sent then sets no flag and does not raise ``irq``. One
+taken in the first cycle after the reset is refused or obeyed as at any other
+time. The other flags (ERR_WATCHDOG, ERR_JOB, ABORTED,
 MBIST_FAIL) do not drive ``irq``: each is set together with DONE or
 MBIST_DONE, which does.
 
-======================================== ======================= =======================
-what differs                             release 1.1             release 1.2
-======================================== ======================= =======================
-``irq`` on a refused command             stays low               high from the first
+======================================== ======================= ======================= =======================
+what differs                             release 1.1             release 1.2             release 1.3
+======================================== ======================= ======================= =======================
+``irq`` on a refused command             stays low               high from the first     as release 1.2
                                                                  edge after the flag
                                                                  until the first edge
                                                                  after its W1C
-ID bits 15:8 (metal revision)            0x01                    0x02
-ID word (six lanes)                      0x53420106              0x53420206
-======================================== ======================= =======================
+SEARCH whose first bin plus bin count    taken as valid: a sum   as release 1.1          invalid, the list ends
+is 32 to 46                              of 32 runs passes                               with ERR_JOB and DONE
+                                         without end, and a
+                                         larger one runs over
+                                         bins wrapped past 15
+ID bits 15:8 (revision)                  0x01                    0x02                    0x03
+ID word (six lanes)                      0x53420106              0x53420206              0x53420306
+======================================== ======================= ======================= =======================
 
-Everything else at the pins and registers is the same in both releases:
+Everything else at the pins and registers is the same in the three releases:
 the W1C rules, the other flags, ``busy`` and ``fe_en``.
 
 Job entries
@@ -222,7 +230,7 @@ CANCEL   11       20:9 code phase ``p`` (0 to 4091), 8:5 bin, 4:0 PRN
 Unused bits are ignored. The list also ends after entry 15. A SEARCH with pass
 count 0, bin count 0, a first bin plus bin count over 16, or a phase over 4091,
 and a CANCEL with a phase over 4091, are invalid: the list ends at that entry
-with ERR_JOB and DONE. A SEARCH with an empty mask runs no pass. A SEARCH sets
+with ERR_JOB and DONE. A valid SEARCH with an empty mask runs no pass. A SEARCH sets
 lane ``l`` of pass ``k`` to phase ``(p + 2 k LANES + 2 l) mod 4092``, so a full
 sweep at ``LANES`` = 6 takes 341 passes and covers every even phase once. At
 ``LANES`` = 8 it takes 256 passes, and phases 0 and 2 are searched twice (as
@@ -239,8 +247,8 @@ specification (Peak unit).
 A write to RESULT_ADDR copies all 64 bits of the entry in one cycle, after any
 peak update that is in progress, so RESULT_LO and RESULT_HI read afterwards
 always belong together. The copy ends within 32 ``clk`` cycles of the write,
-well before the next SPI word can arrive. During MBIST the write is refused with
-ERR_RESULT_READ and the copy keeps its old value.
+well before the next SPI word can arrive. Only SEARCH passes and the clearing of
+a CAPTURE change an entry.
 
 Capture and the watchdog
 ------------------------
@@ -249,14 +257,18 @@ A CAPTURE job raises ``fe_en``, waits the settle time, records 16,384 samples
 (the first after the ``fe_clk`` domain leaves reset) and drops ``fe_en``. During
 the recording the watchdog counts ``clk`` cycles since recording began or since
 the last word. When the count reaches WATCHDOG, the job drops ``fe_en``, sets
-ERR_WATCHDOG and ABORTED, ends the list and sets DONE. The results are cleared
-during the settle time.
+ERR_WATCHDOG and ABORTED, ends the list and sets DONE. A WATCHDOG of 0 expires
+in the first cycle of the recording. The job clears the results from its start,
+which takes 512 cycles and one more for each RESULT_ADDR write during it. After
+an expiry or an ABORT during a CAPTURE, ``busy`` falls and DONE is set at most
+64 cycles after the later of the expiry (or ABORT) and the end of the clearing.
 
-The ``fe_clk`` domain leaves reset on the second rising edge of ``fe_clk`` after
-the recording phase begins, and the first recorded sample is the one sampled on
-the third rising edge. If ``fe_clk`` is held low until the settle time has
-passed, sample 0 of the store is therefore the value at the third edge that the
-front end gives. ``fe_clk`` may run at up to one eighth of the ``clk`` rate.
+The recording phase begins ``settle`` + 1 cycles after the ``clk`` edge on which
+``fe_en`` rises. The ``fe_clk`` domain leaves reset on the second rising edge of
+``fe_clk`` after the recording phase begins, and the first recorded sample is
+the one sampled on the third rising edge. If ``fe_clk`` is held low until
+``settle`` + 2 cycles after that edge, sample 0 of the store is the value at the
+third edge that the front end gives. ``fe_clk`` may run at up to one eighth of the ``clk`` rate.
 
 Job timing
 ----------
@@ -277,14 +289,17 @@ START while busy                       refused, ERR_START set
 MBIST_START while busy                 refused, ERR_MBIST_START set
 START while MBIST runs                 refused, ERR_START set (MBIST raises busy)
 RESULT_ADDR write during a peak update copied after the update ends
-RESULT_ADDR write during MBIST         refused, ERR_RESULT_READ set
+RESULT_ADDR write during MBIST         refused, ERR_RESULT_READ set, RESULT_ADDR
+                                       and the copy unchanged
 RESULT_ADDR write during the clearing  copied at once, the clearing waits a cycle
 ABORT while idle                       no effect
+ABORT while MBIST runs                 no effect
 ABORT during a CAPTURE                 ``fe_en`` drops, recording stops, ABORTED
 ABORT during a SEARCH or CANCEL        no new pass starts, passes in flight finish
 CORE_RESET with other CONTROL bits     only CORE_RESET acts
 ABORT with START or MBIST_START        only ABORT acts
-START with MBIST_START                 START acts, MBIST_START refused
+START with MBIST_START                 START acts, MBIST_START refused,
+                                       ERR_MBIST_START set
 a capture while a pass runs            cannot happen: a job starts only when the
                                        previous job's passes have all finished
 W1C write that meets a new flag        the new flag stays set
@@ -303,8 +318,11 @@ Resets
      - ``fe_clk`` domain
    * - ``rst_n`` low
      - 100 ns
-     - reset; runs 3 cycles after ``rst_n`` rises
-     - reset; runs at once, but a frame already under way is ignored until ``spi_cs_n`` is high
+     - reset; runs 3 cycles after ``rst_n`` rises. Start ``clk`` before ``rst_n``
+       rises: a write word that ends while ``clk`` is stopped after ``rst_n``
+       rises can be obeyed once ``clk`` runs
+     - reset; runs at once, but a frame already under way is ignored, with
+       ``spi_miso`` low, until ``spi_cs_n`` is high
      - reset until the next recording
    * - CORE_RESET
      - 16 ``clk`` cycles (fixed)
