@@ -120,44 +120,27 @@ include flow/views.mk
 include scripts/checks.mk
 include scripts/package.mk
 include tb/kit_models.mk
-include eco/eco.mk
 include scripts/droop.mk
 include formal/formal.mk
 
 # Sign-off
-# Release 1.2 is signed off by default: everything is rebuilt from the checkout
-# up to the release 1.1 database, the metal ECO is made on it and streamed, and
-# the sign-off command judges the ECO configuration while the project's own
-# checks run on the ECO layout beside it. Release 1.1 keeps a target of its
-# own. Both must pass. The sign-off log is shown once both have ended.
+# Everything is rebuilt from the checkout up to the ECO stage's database and its
+# stream, and the sign-off command judges it while the project's own checks, the
+# package checks, the floorplan check and the formal proofs run beside it. Both
+# must pass. The sign-off log is shown once both have ended.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
-ECO_CHECK_VARIABLES := FINAL_ODB=$(ECO_DIR)/eco.odb FINAL_GDS=$(ECO_DIR)/eco.gds \
-	FINAL_SPEF=$(ECO_DIR)/eco_nominal.spef FINAL_DEF=$(ECO_DIR)/eco.def CHECKS_DIR=$(ECO_DIR)/checks \
-	PACKAGE_DIR=$(ECO_DIR)/package CHECKS_DESIGN_JSON=$(ECO_DESIGN_JSON) CHECKS_TB_DIR=$(ECO_SOURCE_DIR)/tb \
-	CHECKS_BENCH_ARGS=+cases=$(ECO_SOURCE_DIR)/tests/cases/
 
-.PHONY: signoff signoff-base
+.PHONY: signoff
 
-signoff: eco-release
-	@mkdir -p $(ECO_DIR)/logs
-	status=0; \
-	signoff run signoff/sheetra_chip_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/sheetra_chip_eco1 \
-		> $(ECO_DIR)/logs/signoff.log 2>&1 & signoff_pid=$$!; \
-	$(MAKE) -k own-checks package-checks check-floorplan eco-checks formal $(ECO_CHECK_VARIABLES) \
-		> $(ECO_DIR)/logs/own_checks.log 2>&1; checks_status=$$?; \
-	cat $(ECO_DIR)/logs/own_checks.log; \
-	python3 scripts/own_check_status.py $(ECO_DIR)/logs/own_checks.log signoff/pending $$checks_status || status=1; \
-	wait $$signoff_pid || status=1; \
-	cat $(ECO_DIR)/logs/signoff.log; \
-	exit $$status
-
-signoff-base: eco picture
+signoff: eco picture
 	@mkdir -p $(LOG_DIR)
 	status=0; \
 	signoff run signoff/sheetra_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/sheetra_chip \
 		> $(LOG_DIR)/signoff.log 2>&1 & signoff_pid=$$!; \
-	$(MAKE) -k own-checks package-checks check-floorplan || status=1; \
+	$(MAKE) -k own-checks package-checks check-floorplan formal > $(LOG_DIR)/own_checks.log 2>&1; checks_status=$$?; \
+	cat $(LOG_DIR)/own_checks.log; \
+	python3 scripts/own_check_status.py $(LOG_DIR)/own_checks.log signoff/pending $$checks_status || status=1; \
 	wait $$signoff_pid || status=1; \
 	cat $(LOG_DIR)/signoff.log; \
 	exit $$status

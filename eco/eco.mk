@@ -163,28 +163,6 @@ runs/spares_release_1_2.png: $(ECO_DIR)/eco.odb flow/spare_map.tcl flow/settings
 	DATABASE=$< OUTPUT=$@ $(OPENROAD) flow/spare_map.tcl > $(ECO_DIR)/logs/spare_map.log 2>&1 || \
 		{ tail -20 $(ECO_DIR)/logs/spare_map.log; exit 1; }
 
-# Stricter antenna view of the release 1.2 stream
-# The kit's antenna deck counts a driver that only a higher metal joins, so a
-# run-time copy exempts only nets with a real diode. The copy is written under
-# build/ from the kit's deck each time and is no part of make signoff.
-# Paths are absolute, because KLayout places a relative report path under the
-# input's folder, and it still ends with status 0 when it cannot save the report.
-ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_DIR := $(ECO_DIR)/antenna_strict
-
-.PHONY: antenna-strict
-
-antenna-strict: $(ECO_DIR)/eco.gds
-	@mkdir -p $(ANTENNA_DIR)
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
-	@rm -f $(ANTENNA_DIR)/antenna.lyrdb
-	$(call RUN,antenna_strict) klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ECO_DIR)/eco.gds) \
-		-rd topcell=sheetra_chip -rd report=$(abspath $(ANTENNA_DIR)/antenna.lyrdb) > $(ANTENNA_DIR)/run.log 2>&1 || \
-		{ tail -20 $(ANTENNA_DIR)/run.log; exit 1; }
-	@test -s $(ANTENNA_DIR)/antenna.lyrdb || { tail -5 $(ANTENNA_DIR)/run.log; echo "antenna-strict: FAIL no report written"; exit 1; }
-	@markers=$$(grep -c "<item>" $(ANTENNA_DIR)/antenna.lyrdb); echo "antenna-strict: $$markers markers in $(ANTENNA_DIR)/antenna.lyrdb"
-
 # Held masks against the release 1.1 stream, which this needs built
 .PHONY: held-masks bad-held-masks
 

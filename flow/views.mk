@@ -1,10 +1,8 @@
 # Hand-off views
 
-.PHONY: views views-base
+.PHONY: views
 
-# Release 1.2 by default, from the ECO stage's folder; views-base writes release
-# 1.1's views from the flow's own ECO database into a folder of their own.
-VIEW_SOURCE ?= build/eco
+VIEW_SOURCE ?= $(FLOW_DIR)
 VIEW_TAG ?= views
 HANDOFF_DIR ?= build/handoff
 VIEW_INPUTS := flow/views.tcl flow/settings.tcl flow/timing.tcl $(SDC_FILES)
@@ -31,9 +29,6 @@ views: $(VIEW_FILES)
 # The ECO stage writes its netlists and parasitics along with its database.
 $(FLOW_DIR)/eco.v $(FLOW_DIR)/eco_pg.v $(FLOW_DIR)/eco_slow.spef $(FLOW_DIR)/eco_nominal.spef \
 	$(FLOW_DIR)/eco_fast.spef: $(FLOW_DIR)/eco.odb
-
-views-base:
-	$(MAKE) views VIEW_SOURCE=$(FLOW_DIR) VIEW_TAG=views_base HANDOFF_DIR=build/handoff_base
 
 # View inputs
 $(eval $(call hash_rule,$(VIEW_TAG)_gds,$(VIEW_SOURCE)/eco.gds))

@@ -32,7 +32,7 @@ MUTANTS = {
         "file": "rtl/host_regs.sv",
         "module": "host_regs",
         "edits": [
-            (131, "assign busy_now          = list_busy | mbist_running | cmd_start | cmd_mbist_start;",
+            (136, "assign busy_now          = list_busy | mbist_running | cmd_start | cmd_mbist_start;",
              ["    assign busy_now          = list_busy | mbist_running | cmd_start | 1'b0;"]),
         ],
     },
@@ -68,9 +68,9 @@ MUTANTS = {
         "file": "rtl/sequencer.sv",
         "module": "sequencer",
         "edits": [
-            (454, "pass_freq     <= 32'd0;", []),
-            (457, "pass_freq     <= carrier_start + carrier_addend;", []),
-            (461, "end", ["    end",
+            (455, "pass_freq     <= 32'd0;", []),
+            (458, "pass_freq     <= carrier_start + carrier_addend;", []),
+            (462, "end", ["    end",
                           "",
                           "    always_ff @(posedge pass_clk or negedge core_rst_n) begin",
                           "        if (!core_rst_n) begin",
@@ -140,7 +140,7 @@ MUTANTS = {
         "file": "rtl/host_regs.sv",
         "module": "host_regs",
         "edits": [
-            (131, "assign busy_now          = list_busy | mbist_running | cmd_start | cmd_mbist_start;",
+            (136, "assign busy_now          = list_busy | mbist_running | cmd_start | cmd_mbist_start;",
              ["    assign busy_now          = list_busy | 1'b0 | cmd_start | cmd_mbist_start;"]),
         ],
     },
@@ -155,7 +155,7 @@ MUTANTS = {
         "file": "rtl/sequencer.sv",
         "module": "sequencer",
         "edits": [
-            (335, "end else if (carrier_index == 2'd3) begin", ["                    end else if (carrier_index == 2'd2) begin"]),
+            (336, "end else if (carrier_index == 2'd3) begin", ["                    end else if (carrier_index == 2'd2) begin"]),
         ],
     },
     "results_bist_no_write": {
@@ -169,7 +169,7 @@ MUTANTS = {
         "file": "rtl/sequencer.sv",
         "module": "sequencer",
         "edits": [
-            (455, "end else if (state == STATE_CARRIER) begin", ["        end else if (1'b1) begin"]),
+            (456, "end else if (state == STATE_CARRIER) begin", ["        end else if (1'b1) begin"]),
         ],
     },
 }

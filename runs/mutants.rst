@@ -256,11 +256,16 @@ cut and free in every step:
 * ``cap_word`` and ``cap_done`` from the capture unit
 * ``pass_done``, ``shadow_valid`` and the detector's ``cand_last`` in the
   datapath
+* the sequencer's end bin ``search_bin_end``, so that a SEARCH may end or go
+  on at any bin and any entry may be taken as valid or invalid
 * the ``update_start`` and ``cand_valid`` inputs of the results unit
 
-Nothing else is cut, so ``clock_reset``, ``host_regs``, the sequencer and its
-job list, ``mbist``, ``inflight`` and the results unit's control run as in the
-RTL. Two assumptions hold the cut signals, the ``wr_toggle`` spacing of
+Nothing else is cut, so ``clock_reset``, ``host_regs``, the rest of the
+sequencer and its job list, ``mbist``, ``inflight`` and the results unit's
+control run as in the RTL. Once the end bin and its comparison were formed in
+six bits, PDR had not decided the check after its 20-minute time-out with the
+end bin left in; with it cut, it passes in about a minute. A free end bin only
+adds behaviour, so the cut cannot hide a miss. Two assumptions hold the cut signals, the ``wr_toggle`` spacing of
 ``spi_write_hold`` and the idle datapath of ``datapath_idle_quiet``. Both are
 proved for every input of their units, so the cuts can only add behaviour. The
 check shows that from the cycle with ``cmd_mbist_start`` until

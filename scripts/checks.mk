@@ -395,4 +395,26 @@ bad_tm2_spacing:
 	$(call checks_expect_fail,tm2_spacing,TM2_GDS=tests/cases/bad_tm2_spacing/bad_tm2_spacing.gds \
 	    CHECKS_DIR=$(CHECKS_DIR)/bad_tm2_spacing/run,^tm2_spacing: FAIL)
 
+# Stricter antenna view of the final stream
+# The kit's antenna deck counts a driver that only a higher metal joins, so a
+# run-time copy exempts only nets with a real diode. The copy is written under
+# build/ from the kit's deck each time and is no part of make signoff.
+# Paths are absolute, because KLayout places a relative report path under the
+# input's folder, and it still ends with status 0 when it cannot save the report.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR := $(CHECKS_DIR)/antenna_strict
+
+.PHONY: antenna-strict
+
+antenna-strict: $(FINAL_GDS)
+	@mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	@rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	$(call RUN,antenna_strict) klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(FINAL_GDS)) \
+		-rd topcell=sheetra_chip -rd report=$(abspath $(ANTENNA_DIR)/antenna.lyrdb) > $(ANTENNA_DIR)/run.log 2>&1 || \
+		{ tail -20 $(ANTENNA_DIR)/run.log; exit 1; }
+	@test -s $(ANTENNA_DIR)/antenna.lyrdb || { tail -5 $(ANTENNA_DIR)/run.log; echo "antenna-strict: FAIL no report written"; exit 1; }
+	@markers=$$(grep -c "<item>" $(ANTENNA_DIR)/antenna.lyrdb); echo "antenna-strict: $$markers markers in $(ANTENNA_DIR)/antenna.lyrdb"
+
 .DEFAULT_GOAL := $(checks_default_goal)

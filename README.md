@@ -13,39 +13,27 @@ that the host loaded over SPI is done. The die is 2.805 x 2.805 mm with a
 
 ## Status
 
-The chip is **not signed off**, because sign-off ends in SIGNOFF OPEN, not
-SIGNOFF PASS. Every check of the sign-off command passes except one item that
-it cannot judge for a padded chip: it counts the kit's pad pins and bond pads
-on TopMetal2 as routing above Metal5. That item stands in `signoff/pending`
-as a 'tool:' row for each configuration, and the own `routing_layers` check,
-which measures the routed wires, passes in its place. The base RTL is frozen
-at commit 4134c7d.
+The chip is **not signed off**. Release 1.3 is the current design: a SEARCH
+entry whose first bin plus bin count is 32 to 46 now ends the list with
+ERR_JOB, and ID bits 15:8 read the revision 0x03 (doc/interface.rst, Job
+entries and ID register). Its RTL also holds release 1.2's change, `irq` on a
+refused command, which release 1.2 made in metal. Release 1.3 is laid out by
+a new run of the whole flow from synthesis, not by a metal change, and that
+run has not yet reached sign-off (runs/release_1_3.rst). Release 1.3 therefore
+has no layout figures yet, and its `make signoff` has not been run.
 
-Release 1.2 changes the function in metal alone, on the spare cells of release
-1.1: `irq` is also high while a refused command's flag is set, and the ID
-register's bits 15:8 read the metal revision 0x02 (doc/interface.rst,
-Interrupt and ID register). Six spare cells were rewired and 20 nets routed on
-Metal2 and Metal3; every layer from Via3 up, the base layers, the placement
-and the clock tree are those of release 1.1 (doc/integration.rst, Release 1.2
-on the spares). Its `make signoff SIGNOFF_FLAGS=--record` spanned two
-sessions (runs/release_1_2.rst, Clean run). A fresh clone of 8d500e0 built
-the release 1.1 database, the metal ECO and its stream from an empty
-`build/`. Four own checks could not read that run's activity dumps, so a
-fresh clone of a82f58e, which fixes only that, ran the same command on the
-same build folder, rebuilt no stage, and ran the sign-off command and the own
-checks again. That run ends in SIGNOFF OPEN with 29 checks passed and only
-the routing 'tool:' row open, with `frozen` (15 of 15), `equiv` (6 of 6) and
-`rtl` passing, 0 cells added, removed, moved or resized and 20 nets rerouted.
-Every own check passes except two pending rows, the supply droop estimate and
-the reach of the unused spare groups. The second is a bar of release 1.2 that
-is not met, so release 1.2 is **not closed** to its own bars.
-
-The picture above shows the release 1.1 ECO database, whose layout release
-1.2 keeps but for the six spares and 20 nets. The figures below are release
-1.2's, from the run at a82f58e on the databases that the run at 8d500e0 built
-(runs/release_1_2.rst, Run at a82f58e): its sign-off command and the own
-checks that ran beside it, except where the source says otherwise. Release
-1.1's figures are equal wherever a row does not name them.
+The picture shows release 1.1's ECO database, which release 1.2 keeps but for
+six spare cells and 20 nets. The figures below are release 1.2's, the last
+layout judged by the sign-off command: its `make signoff SIGNOFF_FLAGS=--record` at a82f58e,
+on the databases that a run at 8d500e0 built from an empty `build/`
+(runs/release_1_2.rst, Run at a82f58e), with the own checks that ran beside
+it, except where the source says otherwise. That run ends in SIGNOFF OPEN with
+29 checks passed. Only the routing item is open, which the command cannot
+judge for a padded chip: it counts the kit's pad pins and bond pads on
+TopMetal2 as routing above Metal5. It stands in `signoff/pending` as a 'tool:'
+row, and the own `routing_layers` check, which measures the routed wires,
+passes in its place. Release 1.2 is **not closed** to its own bars, because
+418 logic cells lie over 150 um from every unused spare group on its layout.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -58,10 +46,10 @@ checks that ran beside it, except where the source says otherwise. Release
 | equivalence, RTL match, structure, crossings | clean | pass | sign-off |
 | setup, every mode, slow corner | no negative slack | +0.252 ns | sign-off |
 | hold, every mode, slow and fast corners | no negative slack | +0.076 ns | sign-off |
-| flow's own final slack | 50 ps setup, 20 ps hold | +0.101 ns setup (functional), +0.094 ns (capture), +0.060 ns hold | `make eco-checks` (`eco_timing`) on the ECO database |
+| flow's own final slack | 50 ps setup, 20 ps hold | +0.101 ns setup (functional), +0.094 ns (capture), +0.060 ns hold | release 1.2's `eco_timing` check on its ECO database |
 | frozen figures of release 1.1 | no cell added, removed, moved or resized; at most 20 nets rerouted | 0, 0, 0, 0; 20 nets; 15 of 15 frozen items | sign-off, goals |
-| antennas, the kit's stricter view | no marker on the release 1.2 stream | 0 markers on rules Ant.a to Ant.i | `make antenna-strict` on the run's stream, beside the run (runs/release_1_2.rst) |
-| held masks | Via3 and every layer above it unchanged | 35 held layer and datatype pairs equal; changes on Metal1 to Metal3, Via1 and Via2 only | `make held-masks` on the run's stream, beside the run (runs/release_1_2.rst) |
+| antennas, the kit's stricter view | no marker on the final stream | 0 markers on rules Ant.a to Ant.i | the stricter antenna view on release 1.2's stream, beside the run (runs/release_1_2.rst) |
+| held masks of release 1.2 | Via3 and every layer above it unchanged | 35 held layer and datatype pairs equal; changes on Metal1 to Metal3, Via1 and Via2 only | release 1.2's `held-masks` check on its stream, beside the run (runs/release_1_2.rst) |
 | port budgets against the clock pad | the specification's budgets | pass (`sdc`) | sign-off |
 | port skew | 0.5 ns from the mean (1.5 ns in shift) | 0.475 ns in capture, 0.122 ns in func (`clk`), 1.437 ns in shift | sign-off |
 | clock slew at register pins | 150 ps at the typical corner | 149.34 ps | sign-off |
@@ -74,7 +62,7 @@ checks that ran beside it, except where the source says otherwise. Release
 | die area | at most 7,868,025 um2 | 7,868,025 um2 (2,805 um square) | sign-off, goal |
 | utilization at the floorplan | 53%, within a point | 52.7% | `make check-floorplan` |
 | spare cells | at most 2% of cell area, every logic cell within 150 um of a group | 1.88%, farthest 137.3 um | `make check-floorplan` |
-| spares after the ECO | every logic cell within 150 um of an unused group | 6 cells used in 3 of 87 groups; 418 logic cells over 150 um, farthest 636.5 um (open) | `make eco-checks` (`spare_reach`), pending row |
+| spares after release 1.2's ECO | every logic cell within 150 um of an unused group | 6 cells used in 3 of 87 groups; 418 logic cells over 150 um, farthest 636.5 um (not met) | release 1.2's `spare_reach` check |
 | grid current density | kit's DC limits at 1.25 times, each half of the pass | worst 59.8% of the limit (a Metal1 rail) | `make current_density` |
 | decoupling capacitance | droop within the 5% allowance (estimate) | 2.05 nF added; ngspice transient of package, grid and die: 7.35% at the step and 7.26% in steady passes at an assumed 2.0 nH a core pad, 5% at 1.16 nH (open) | `make supply_droop`, pending row (doc/power.rst, Supply droop) |
 | flops behind clock gates | at least 92% | 98.72% | `make gated_flops` |
@@ -90,10 +78,14 @@ checks that ran beside it, except where the source says otherwise. Release
 
 Rows marked "sign-off" come from the sign-off command in that run, and the
 others from the own checks that ran beside it, except the kit-model,
-stricter antenna and held-mask rows.
+stricter antenna and held-mask rows. The rows that name release 1.2's own
+checks ran from eco/ at a82f58e, and the current build does not run them.
 
 What stays open or unchecked:
 
+- release 1.3's layout: its flow run, `make signoff` and every layout figure
+  are still to come, so no figure above describes release 1.3's layout
+  (runs/release_1_3.rst gives how far the run got)
 - release 1.2's sign-off run is not one run from an empty build folder at
   one commit: the databases come from the run at 8d500e0, and the sign-off
   command and own checks from the run at a82f58e on that build folder, which
@@ -107,10 +99,10 @@ What stays open or unchecked:
 - the reach of the unused spare groups on the release 1.2 database, a bar of
   release 1.2 that is not met: 418 logic cells lie over 150 um from every
   group that has no used cell (farthest 636.5 um); 13 of them already did on
-  release 1.1, and a metal-only change cannot add groups (own check
-  `spare_reach`, a pending row)
-- the routing top-layer item, a 'tool:' row in each configuration, tried
-  again with signoff 1.6d on release 1.1 and on release 1.2, unchanged
+  release 1.1, and a metal-only change cannot add groups (release 1.2's own
+  check `spare_reach`)
+- the routing top-layer item, a 'tool:' row, tried again with signoff 1.6d
+  on release 1.1 and on release 1.2, unchanged
 - the thin clock margins of release 1.1, which release 1.2 keeps: clock slew
   149.34 ps against 150 ps (`u_nco.freq[20]`), shift port skew 1.437 ns
   against 1.5 ns and capture port skew 0.475 ns against 0.5 ns
@@ -121,7 +113,8 @@ What stays open or unchecked:
   `clk` edges is covered by the unit proofs is argued, not proved. The proofs
   of the assumptions behind mutants 4 and 18 came after 8d500e0 and ran in
   the release 1.2 run at a82f58e. Sign-off's own check still counts the
-  survivors
+  survivors, and the proofs have not yet run on release 1.3's RTL in a
+  `make signoff`
 - the current-density check uses the kit's limits, which hold for 105 C, at
   the 125 C slow corner without derating, and judges no edge that lies only on
   a cell, SRAM or pad pin
@@ -136,7 +129,8 @@ What stays open or unchecked:
 - the landing checks (`bash .ci/run`) aim at 20 minutes; the landing run of
   commit ab5cfd0 took 1,509 s (25 minutes), and a run of 960c284 here took
   1,773 s on twelve cores, of which the base configuration's bench, coverage
-  and mutants step took 1,506 s, so the aim is not shown
+  and mutants step took 1,506 s, so the aim is not shown (runs/release_1_3.rst
+  gives the time of the current three lanes)
 
 Cells: synthesis gave 48,179 cells without buffers at `LANES` = 8 and 44,175 at
 `LANES` = 6, so the design uses six lanes, the setting nearest the estimate of
@@ -156,6 +150,7 @@ hierarchy to run.
 | 1.0 | d0d8392 (flow of c066da5, rebuilt byte for byte by 23e3771) | 0x01 | no decap, no spare cells, plain fill | SIGNOFF OPEN, 29 passed, only the routing 'tool:' row open; setup +0.237 ns, hold +0.059 ns |
 | 1.1 | 7c319a6 (the run's checkout; later commits change only documents and run records) | 0x01 | 2.05 nF of decap, 87 spare groups of 16 cells, grid current density checked | SIGNOFF OPEN, 28 passed, only the routing 'tool:' row open; setup +0.252 ns, hold +0.076 ns; flow's own +0.101 ns and +0.060 ns |
 | 1.2 | a82f58e (the sign-off run's checkout; its databases were built at 8d500e0, and the commits between change no design, flow or sign-off file; later commits change the stricter antenna target, a log name and documents) | 0x02 | release 1.1's base layers with six spare cells rewired on Metal1 to Metal3 and Via1, Via2: `irq` on a refused command, metal revision 0x02 | SIGNOFF OPEN, 29 passed, only the routing 'tool:' row open; setup +0.252 ns, hold +0.076 ns; flow's own +0.101 ns and +0.060 ns; own checks pass but the pending `supply_droop` and `spare_reach` rows, so not closed |
+| 1.3 | not yet fixed: the RTL is that of c24a976 | 0x03 | a new run of the whole flow from the release 1.3 RTL (end bin of a SEARCH in six bits, and release 1.2's `irq` change) | not yet run |
 
 Release 1.0 in figures, from its clean run (runs/clean_signoff.rst): setup
 +0.237 ns and hold +0.059 ns in sign-off, flow's own final slack +0.075 ns
@@ -179,27 +174,26 @@ Release 1.1 is rebuilt the same way from 7c319a6, or from a later commit
 that changes only documents and run records: one `make signoff` from a fresh
 clone of 7c319a6 rebuilt the second run's databases byte for byte.
 
-Release 1.2 is built from its own commit with `make signoff`, which builds
-the release 1.1 database first (the base flow is unchanged), then the metal
-ECO and its stream, and signs off the ECO configuration
-(`signoff/sheetra_chip_eco1.toml`). `make signoff-base` signs off release 1.1
-from the same checkout as before, and `make views-base` writes its hand-off
-views. A run that is stopped, with SIGTERM so that make deletes the output of
-the stage that it cuts, resumes when you run the same command again in a
-clone of the same commit with the same `build/`: every stage whose inputs are
-unchanged and whose output exists is kept.
+Release 1.2 is rebuilt from a82f58e in the same way: there `make signoff`
+builds the release 1.1 database first, then the metal ECO and its stream, and
+signs off the ECO configuration. Its ECO scripts, its patch and its sign-off
+configuration stay in eco/, and the current build and the landing checks do
+not run them. A run that is stopped, with SIGTERM so that make deletes the
+output of the stage that it cuts, resumes when you run the same command again
+in a clone of the same commit with the same `build/`: every stage whose inputs
+are unchanged and whose output exists is kept.
+
+Release 1.3 is built from the current checkout with `make signoff`, which
+runs the whole flow from synthesis and signs off `signoff/sheetra_chip.toml`.
 
 No release is signed off, so `signoff run --release` was not run: the release
 bars admit no open item, and the routing item is open.
 
-To rebuild every hand-off view of release 1.2 from a clean checkout, run
-`make views`. It first runs the whole flow up to the release 1.1 ECO database
-(synthesis, floorplan, power grid, placement with the spare groups, clock
-tree, global route, decap, detailed route, finish, four ECO rounds), then the
-release 1.2 metal ECO with its stream, seal ring and fill. The views take
-about two minutes more and land in `build/handoff/`; `make views-base` writes
-release 1.1's into `build/handoff_base/` (it also needs release 1.1's own
-stream):
+To build every hand-off view from a clean checkout, run `make views`. It
+first runs the whole flow (synthesis, floorplan, power grid, placement with
+the spare groups, clock tree, global route, decap, detailed route, finish,
+four ECO rounds, stream, seal ring and fill). The views take about two
+minutes more and land in `build/handoff/`:
 
 | file | view |
 |---|---|
@@ -244,29 +238,22 @@ run (runs/release_1_1.rst, Third run).
 | `make bad-check-floorplan` | runs the floorplan check on three bad spare layouts, each of which must fail |
 | `make gds` | clock tree, routing, finish and the final GDS with seal ring and fill |
 | `make eco` | the four scripted ECO rounds on the routed database, with their stream and fill |
-| `make signoff` | release 1.2: everything from the checkout to the release 1.1 database, the metal ECO and its stream, then the sign-off command on the ECO configuration with the own checks, the package checks, the floorplan check, the ECO checks and the formal proofs beside it |
-| `make signoff-base` | release 1.1: the sign-off command on the base configuration with its own checks, as before |
-| `make eco-sources` | copies rtl/, tb/ and the model to build/eco/src, applies eco/release_1_2.patch and writes the patched design's design.json and cases |
-| `make eco-metal` | the metal ECO on the release 1.1 database: critical nets, edits on the spares, routing in the scratch view, splice, rule check, timing (build/eco/eco.odb) |
-| `make eco-checks` | spare count and reach, and the flow's timing of every mode on the ECO database, each with its bad input |
+| `make signoff` | everything from the checkout to the final stream, then the sign-off command with the own checks, the package checks, the floorplan check and the formal proofs beside it |
 | `make formal` | the proofs that surviving mutants change no port (runs/mutants.rst), each with a bad input that must fail |
 | `make supply_droop` | the ngspice transient of the core supply through a cancellation pass (doc/power.rst, Supply droop) |
-| `make held-masks`, `make bad-held-masks` | every GDS layer but Metal1 to Metal3, Via1 and Via2 of the release 1.2 stream against release 1.1's (needs both streams) |
-| `make antenna-strict` | the kit's antenna deck with only real diodes exempt, on the release 1.2 stream (not part of `make signoff`) |
+| `make antenna-strict` | the kit's antenna deck with only real diodes exempt, on the final stream (not part of `make signoff`) |
 | `make own-checks` | the project's own checks (scan shift, reset X, SRAM enables, power ratios, gated flops, IR drop and grid current density in both halves, TopMetal2 spacing, MBIST on the netlist, the test-mode change rule) |
 | `python3 scripts/decap_cells.py` | capacitance and leakage of the decap cells from the kit's cell netlist and device models (doc/power.rst) |
 | `make package-checks` | routing layers on the routed wires and bond pads against the slot rule |
 | `make pinout` | writes doc/pinout.rst from the final GDS |
 | `make power_report` | the power of every window by group and corner (doc/power.rst) |
 | `make bench-kit-models` | every testbench run on the kit's SRAM models |
-| `make views` | release 1.2's GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff/ (`make views-base`: release 1.1's in build/handoff_base/) |
+| `make views` | GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff/ |
 | `bash .ci/run` | the landing checks |
 
 The test command is `bash .ci/run`. It runs three lanes side by side: the
 model's self-test and `signoff run signoff/sheetra_chip.toml --only
-lock,design,bench,coverage,mutants`; `make eco-sources`, `signoff run
-signoff/sheetra_chip_eco1.toml --only lock,design,bench` on the patched design
-and `make formal`; and the flow through placement (which fails on an
+lock,design,bench,coverage,mutants`; `make formal`; and the flow through placement (which fails on an
 unconstrained endpoint, an unmatched constraint, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, the
 floorplan check and its three bad spare layouts. It prints each step's time
