@@ -378,6 +378,7 @@ module sheetra_tb;
 
         // Select the G2 phase taps of the PRNs used here
         case (prn)
+            1:       begin tap_a = 2; tap_b = 6; end
             3:       begin tap_a = 4; tap_b = 8; end
             12:      begin tap_a = 5; tap_b = 6; end
             19:      begin tap_a = 3; tap_b = 6; end
@@ -1401,6 +1402,30 @@ module sheetra_tb;
 `endif
     endtask
 
+    // Run an invalid SEARCH of PRN 1 at phase 0 and expect no pass and no changed PRN 1 entry
+    task automatic expect_search_refused(input int first_bin, input int bin_count, input logic [63:0] entries[16]);
+        string       what;
+        logic [31:0] value;
+        logic [63:0] entry;
+        what = $sformatf("for first bin %0d plus %0d bins", first_bin, bin_count);
+        load_jobs({job_search(1, 0, bin_count, first_bin, 32'h1)});
+        reg_write(REG_CONTROL, CMD_START);
+        wait_irq(2000, what);
+        wait_busy_low(64, what);
+        read_status(value);
+        expect_word({"STATUS ", what}, value, ST_DONE | ST_ERR_JOB);
+        note($sformatf("STATUS 0x%08h %s", value, what));
+        clear_flags();
+
+        // Compare every entry that the mask reaches
+        foreach (entries[b]) begin
+            read_entry(entry_address(1, b), entry);
+            checks++;
+            if (entry != entries[b])
+                fail($sformatf("PRN 1 bin %0d holds 0x%016h %s, 0x%016h before", b, entry, what, entries[b]));
+        end
+    endtask
+
     // Full SEARCH entry
     task automatic test_jobfull();
         int          passes;
@@ -1414,6 +1439,7 @@ module sheetra_tb;
         int          spread;
         realtime     abort_end;
         longint      abort_cycles;
+        logic [63:0] entries[16];
 
         read_id();
         passes = (CODE_SAMPLES + 2 * lanes - 1) / (2 * lanes);
@@ -1477,6 +1503,40 @@ module sheetra_tb;
         run_list(2000, ST_DONE | ST_ERR_JOB, "for a CANCEL at phase 4095");
         load_jobs({job_search(1, 0, 1, 0, 32'h0)});
         run_list(2000, ST_DONE, "for an empty mask");
+
+        // Record about 1000 samples of PRN 1 at phase 2050, then abort
+        note("first bin plus bin count of 32 and 46");
+        make_signal(1, 2050);
+        fork
+            fe_drive(fast_fe_ns(), 400, 0, 1'b0);
+        join_none
+        load_jobs({job_capture(300)});
+        reg_write(REG_CONTROL, CMD_START);
+        repeat (8300) @(posedge clk);
+        check(fe_en === 1'b1 && fe_edges > 800, $sformatf("fe_en %b after %0d fe_clk edges", fe_en, fe_edges));
+        reg_write(REG_CONTROL, CMD_ABORT);
+        wait_irq(2000, "after ABORT of the PRN 1 capture");
+        wait_busy_low(64, "after ABORT of the PRN 1 capture");
+        expect_status("after ABORT of the PRN 1 capture", ST_DONE | ST_ABORTED, 32'hFFFF_0FFF);
+        clear_flags();
+
+        // Fill every PRN 1 entry with the peak at phase 2050
+        // The invalid entries below start at phase 0, so a pass that one of them ran would move
+        // the best phase of the entries that it reached.
+        load_jobs({job_search(1, 2046, 16, 0, 32'h1)});
+        run_list(20000, ST_DONE | 32'h0010_0000, "for the PRN 1 fill");
+        foreach (entries[b]) begin
+            read_entry(entry_address(1, b), entries[b]);
+            check(entries[b][63:44] != 0 && entries[b][43:32] == 12'd2050,
+                  $sformatf("PRN 1 bin %0d holds 0x%016h after the fill", b, entries[b]));
+        end
+        note($sformatf("PRN 1 entries hold 0x%016h to 0x%016h", entries[0], entries[15]));
+
+        // Refuse first bin 1 with 31 bins
+        expect_search_refused(1, 31, entries);
+
+        // Refuse first bin 15 with 31 bins
+        expect_search_refused(15, 31, entries);
     endtask
 
     // Interrupt on refusals
