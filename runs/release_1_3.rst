@@ -1,0 +1,99 @@
+Release 1.3: a new layout run
+=============================
+
+Release 1.3 mends the validity test of a SEARCH entry. The sequencer formed
+the end bin, first bin plus bin count, in five bits, so a sum of 32 to 46
+wrapped to 0 to 14 and passed the test for at most 16. A sum of 32 then ran
+passes without end, because the last-bin test never matched an end of 0, and
+a larger sum ran over bins wrapped past 15 and ended with DONE but without
+ERR_JOB. The sum and the last-bin test are now formed in six bits, and such an
+entry ends the list with ERR_JOB (interface document, Job entries). No other
+sum or comparison of job-entry fields truncates: the pass count test is in
+nine bits against a nine-bit field, the phase tests are in twelve and thirteen
+bits, and the carrier word wraps modulo 2^32 by design.
+
+The ``jobfull`` bench run now records a short PRN 1 burst, fills the 16 PRN 1
+results entries at phase 2050, and runs the entries with first bin 1 and 15
+and bin count 31. Each must end the list at once with STATUS reading exactly
+DONE and ERR_JOB, and leave every PRN 1 entry as it was::
+
+    [jobfull]  1134.666 us  STATUS 0x00000042 for first bin 1 plus 31 bins
+    [jobfull]  1485.666 us  STATUS 0x00000042 for first bin 15 plus 31 bins
+    [jobfull]  1804.216 us  527 checks, 0 failed
+    BENCH PASS
+
+With the five-bit end bin the run fails on either entry alone::
+
+    BENCH FAIL [jobfull] at 1141595.5 ns: no irq within 2000 clk cycles for first bin 1 plus 31 bins
+    BENCH FAIL [jobfull] at 1141595.5 ns: no irq within 2000 clk cycles for first bin 15 plus 31 bins
+
+Why a new run
+-------------
+
+Release 1.2's build folder was not on the machine of this run, so a metal ECO
+would have had to rebuild the release 1.1 database first, which is the whole
+flow from synthesis. A new run from the mended RTL costs the same, takes
+release 1.2's ``irq`` change into the RTL instead of the spares, and leaves
+every spare group unused. A second metal change would also have taken spares
+round the sequencer, where release 1.2 had already left 418 logic cells out
+of the reach of an unused group. The release 1.2 patch therefore moved into
+``rtl/``, ``tb/`` and the model, ID bits 15:8 read 0x03, and ``make signoff``
+signs off ``signoff/sheetra_chip.toml`` on the flow's final database again.
+Release 1.2's ECO scripts, patch and configuration stay in ``eco/`` and run at
+commit a82f58e.
+
+Formal proofs
+-------------
+
+With the six-bit end bin, ``mbist_quiet`` hit its 20-minute time-out with ABC
+PDR still open on four of its outputs, where it had passed in 32 s on the
+five-bit RTL. The same run with the old ``sequencer.sv`` and the new
+``host_regs.sv`` passed at once, so the sequencer's end bin was the cause.
+The proof now cuts ``search_bin_end``, which only adds behaviour, and
+``make formal`` passed every proof and rejected every bad input, with
+``mbist_quiet`` done in 29 s (runs/mutants.rst).
+
+Flow run
+--------
+
+The flow ran in a fresh clone of c24a976 with an empty build folder, at the
+flow's 8 threads on 15 cores at 2.0 GHz, with ``make eco``. Until its
+global route ended, only the formal proofs, the bench runs of the new test and
+the landing checks shared the machine.
+
+.. list-table:: Stage times and figures
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - figures
+   * - synthesis
+     - 0.8
+     - 47,398 cells, 44,328 without buffers (47,314 in release 1.2)
+   * - floorplan, grid, placement and its timing reports
+     - 5.5
+     - utilization 52.8%; setup WNS +0.103 ns, hold WNS -0.656 ns before the
+       tree
+   * - clock tree
+     - 16.5
+     - setup WNS +0.049 ns, hold WNS +0.019 ns, SRAM clock lead 0.343 to
+       0.881 ns
+   * - global route with decap
+     - 88.0
+     - setup WNS -0.541 ns, TNS -1.0 ns, hold WNS -0.094 ns, overflow 0
+       (release 1.2's run: -1.055 ns, -5.6 ns, -0.009 ns in 37.0 minutes)
+
+The global route stage took more than twice as long as in release 1.2's run,
+most of it in the functional hold repair, which began from 606 endpoints and
+-0.774 ns (the worst at a scan data pin, ``acc_i[3]`` of lane 2) and routes
+incrementally after every move. Its log holds no figure of the same step in
+release 1.2's run, so the two cannot be compared step by step.
+
+Landing checks
+--------------
+
+``bash .ci/run`` in a fresh clone of 4716446 with an empty ``HOME`` passed 7
+of 7 steps in 2,369 s, beside the flow run. Bench 17 of 17 items, coverage
+97.4% of lines and 92.1% of branches, and mutants 26 of 30 (18 of 20 in
+control), with the same six survivors as before (4, 9, 18, 30, 93 and 98),
+which ``make formal`` covers. The function step alone took 2,368 s.

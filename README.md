@@ -129,8 +129,8 @@ What stays open or unchecked:
 - the landing checks (`bash .ci/run`) aim at 20 minutes; the landing run of
   commit ab5cfd0 took 1,509 s (25 minutes), and a run of 960c284 here took
   1,773 s on twelve cores, of which the base configuration's bench, coverage
-  and mutants step took 1,506 s, so the aim is not shown (runs/release_1_3.rst
-  gives the time of the current three lanes)
+  and mutants step took 1,506 s, so the aim is not shown. A run of 4716446
+  took 2,369 s beside a flow run (runs/release_1_3.rst)
 
 Cells: synthesis gave 48,179 cells without buffers at `LANES` = 8 and 44,175 at
 `LANES` = 6, so the design uses six lanes, the setting nearest the estimate of
