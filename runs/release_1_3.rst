@@ -86,8 +86,9 @@ the landing checks shared the machine.
 The global route stage took more than twice as long as in release 1.2's run,
 most of it in the functional hold repair, which began from 606 endpoints and
 -0.774 ns (the worst at a scan data pin, ``acc_i[3]`` of lane 2) and routes
-incrementally after every move. Its log holds no figure of the same step in
-release 1.2's run, so the two cannot be compared step by step.
+incrementally after every move. Release 1.2's logs are not on this machine, and
+its record gives only the stage's total, so the two cannot be compared step by
+step.
 
 Landing checks
 --------------
