@@ -98,3 +98,18 @@ of 7 steps in 2,369 s, beside the flow run. Bench 17 of 17 items, coverage
 97.4% of lines and 92.1% of branches, and mutants 26 of 30 (18 of 20 in
 control), with the same six survivors as before (4, 9, 18, 30, 93 and 98),
 which ``make formal`` covers. The function step alone took 2,368 s.
+
+Testbench on the kit's SRAM models
+----------------------------------
+
+``make bench-kit-models`` in a clone of 46abf8b, after the own-model logs were
+written with ``make -f tb/bench.mk bench BENCH_DIR=build/kit_models/own
+THREADS=4`` (all 12 runs passed), ran the 11 runs that the kit's models allow.
+Each passed with a log equal to the own models' log, the new ``jobfull``
+checks included. The target ends with ``FAILED``, because ``mbist_fault``
+needs the own models' stuck-bit hook and is counted as not run::
+
+    jobfull      passed   log as on the own models
+    mbist_fault  not run  the PDK model has no stuck-bit hook
+    bench-kit-models: FAILED, not every run passed on the PDK models
+

@@ -39,7 +39,7 @@ passes in its place. Release 1.2 is **not closed** to its own bars, because
 |---|---|---|---|
 | pass length | at most 1,030 cycles | 1,024 cycles | sign-off, bench `workload` |
 | testbench on RTL | every run passes | 12 of 12 runs, 17 of 17 items | sign-off |
-| testbench on the kit's SRAM models | every run passes | 11 of 11 runnable runs, logs identical to the own models; the fault run needs the own models' stuck-bit hook | `make bench-kit-models` on the base testbench at an earlier commit (runs/kit_models.rst); not run on the patched testbench |
+| testbench on the kit's SRAM models | every run passes | 11 of 11 runnable runs, logs identical to the own models; the fault run needs the own models' stuck-bit hook, so the target ends FAILED | `make bench-kit-models` on release 1.3's RTL and testbench at 46abf8b (runs/release_1_3.rst) |
 | coverage | 90% of lines and branches | 97.4% of lines, 92.1% of branches | sign-off |
 | mutants | 85% of all, 70% in control | 26 of 30, 18 of 20 | sign-off |
 | gate simulation | synthesized and final netlist | 24 of 24 items | sign-off |
