@@ -239,3 +239,13 @@ this table.
      - 0 (DRC deck, main, extra and density rules)
      - 1,043,741
      - release_1_2.rst, signoff.csv
+   * - release 1.3 new run: the whole flow from the mended RTL in an empty build folder
+     - c24a976
+     - third ECO round; the rounds swing on a recovery path of the core reset tree (-0.472, +0.157, -0.805 ns after rounds one to three), stream and sign-off not run
+     - -0.805 (flow, third round), -0.050 (flow, detailed route)
+     - not recorded
+     - +0.057 (flow, third round)
+     - 0
+     - 0 (flow's detailed-route check)
+     - 1,047,709 after the first round
+     - release_1_3.rst

@@ -82,6 +82,25 @@ the landing checks shared the machine.
      - 88.0
      - setup WNS -0.541 ns, TNS -1.0 ns, hold WNS -0.094 ns, overflow 0
        (release 1.2's run: -1.055 ns, -5.6 ns, -0.009 ns in 37.0 minutes)
+   * - detailed route
+     - 80.0
+     - setup WNS -0.050 ns, TNS -0.0 ns, hold WNS -0.040 ns, 0 DRC markers,
+       0 antenna violations (release 1.2's run: -0.923 ns, -4.4 ns, -0.015 ns)
+   * - finish
+     - 9.2
+     - as detailed route
+   * - first ECO round
+     - 63.6
+     - setup WNS -0.050 to -0.472 ns, hold -0.040 to -0.029 ns, 233 cells
+       changed, 0 DRC markers
+   * - second ECO round
+     - 52.2
+     - setup WNS -0.472 to +0.157 ns, hold -0.029 to +0.031 ns, 37 cells
+       changed, 0 DRC markers
+   * - third ECO round
+     - 44.2
+     - setup WNS +0.157 to -0.805 ns, hold +0.031 to +0.057 ns, 72 cells
+       changed, 0 DRC markers
 
 The global route stage took more than twice as long as in release 1.2's run,
 most of it in the functional hold repair, which began from 606 endpoints and
@@ -89,6 +108,45 @@ most of it in the functional hold repair, which began from 606 endpoints and
 incrementally after every move. Release 1.2's logs are not on this machine, and
 its record gives only the stage's total, so the two cannot be compared step by
 step.
+
+ECO rounds do not converge
+--------------------------
+
+The scripted ECO rounds, which took release 1.1's layout from -0.923 ns to
++0.101 ns, swing on this layout. Every miss after the first and third rounds
+is a recovery check from the core reset flop to the reset pins of the job
+list, for example after the third round::
+
+    0.291    1.704 ^ shift_skew_426360/X (sg13g2_dlygate4sd1_1)
+    0.353    2.241 ^ u_core.u_clock_reset.core_rst_q$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+    0.613    2.855 ^ hold26110/X (sg13g2_dlygate4sd3_1)
+    0.603    3.458 ^ hold23724/X (sg13g2_dlygate4sd3_1)
+    0.639    4.182 v hold23725/X (sg13g2_dlygate4sd3_1)
+    0.447    6.306 ^ fanout26316/X (sg13g2_buf_4)
+    1.057    7.363 ^ fanout26793/X (sg13g2_buf_1)
+    0.847    8.210 ^ place13994/X (sg13g2_buf_1)
+    ...      (six more sg13g2_buf_1 from placement, about 0.43 ns each)
+   11.215   data arrival time
+   -0.805   slack (VIOLATED)
+
+On the final database the worst recovery slack was +0.736 ns. Three causes
+add up. The first round's shift-skew step put a 0.29 ns delay cell ahead of
+the leaf that clocks ``core_rst_q``, because its launch slack (0.626 ns) was
+read from placement estimates. Each round's ``repair_design`` buffers the
+reset net for fanout with a ``sg13g2_buf_1`` (``fanout26316`` in the first
+round, ``fanout26793`` in the third) at about 1.1 ns. The second round's
+``repair_timing`` sized the first of them up and reached +0.157 ns, and the
+third round's ``repair_design`` added the next. The reset reaches the 1,024
+job-list flops through a chain of seven ``sg13g2_buf_1`` that placement
+built and three hold delay cells that the tree stage put behind the flop.
+
+The next run must change the flow, not rerun it. The fix has to keep
+``repair_design`` in the ECO rounds off the core reset tree, or follow it with
+a setup repair on extracted wires that includes the recovery checks, and it
+has to give the shift-skew step the recovery paths of the registers that it
+delays. The stages up to ``final.odb`` are not affected, so a change of
+``flow/eco.tcl`` reruns only the ECO rounds. The stream, the fill and the
+sign-off of release 1.3 were not run.
 
 Landing checks
 --------------

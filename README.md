@@ -18,9 +18,13 @@ entry whose first bin plus bin count is 32 to 46 now ends the list with
 ERR_JOB, and ID bits 15:8 read the revision 0x03 (doc/interface.rst, Job
 entries and ID register). Its RTL also holds release 1.2's change, `irq` on a
 refused command, which release 1.2 made in metal. Release 1.3 is laid out by
-a new run of the whole flow from synthesis, not by a metal change, and that
-run has not yet reached sign-off (runs/release_1_3.rst). Release 1.3 therefore
-has no layout figures yet, and its `make signoff` has not been run.
+a new run of the whole flow from synthesis, not by a metal change. That run
+routed clean (0 DRC markers, setup -0.050 ns and hold -0.040 ns after detailed
+route), but the scripted ECO rounds do not converge on it: after the third
+round a recovery path from the core reset flop to the job list misses by
+0.805 ns (runs/release_1_3.rst, ECO rounds do not converge). The ECO stage must
+change before release 1.3 can be streamed and signed off, so release 1.3 has
+no sign-off figures yet, and its `make signoff` has not been run.
 
 The picture shows release 1.1's ECO database, which release 1.2 keeps but for
 six spare cells and 20 nets. The figures below are release 1.2's, the last
@@ -83,9 +87,11 @@ checks ran from eco/ at a82f58e, and the current build does not run them.
 
 What stays open or unchecked:
 
-- release 1.3's layout: its flow run, `make signoff` and every layout figure
+- release 1.3's layout: the flow ran to the third ECO round, whose recovery
+  miss of 0.805 ns on the core reset tree needs a change of the ECO stage;
+  the stream, fill, `make signoff` and every sign-off figure of release 1.3
   are still to come, so no figure above describes release 1.3's layout
-  (runs/release_1_3.rst gives how far the run got)
+  (runs/release_1_3.rst)
 - release 1.2's sign-off run is not one run from an empty build folder at
   one commit: the databases come from the run at 8d500e0, and the sign-off
   command and own checks from the run at a82f58e on that build folder, which
