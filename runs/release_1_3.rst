@@ -101,6 +101,11 @@ the landing checks shared the machine.
      - 44.2
      - setup WNS +0.157 to -0.805 ns, hold +0.031 to +0.057 ns, 72 cells
        changed, 0 DRC markers
+   * - fourth ECO round
+     - 41.5
+     - setup WNS -0.805 to -0.327 ns, hold +0.057 to +0.046 ns, 14 cells
+       changed, 0 DRC markers; the make was then stopped in the fill, which
+       left no ``eco.gds``
 
 The global route stage took more than twice as long as in release 1.2's run,
 most of it in the functional hold repair, which began from 606 endpoints and
