@@ -158,9 +158,52 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+
+# Keep fanout repair off nets that exceed the limit only by antenna diodes
+# The Liberty fanout limit of 8 counts every input pin of a net, antenna
+# diodes too, while sign-off leaves the diodes out. On the release 1.3 routed
+# database each of the 20 fanout misses that repair_design found came from
+# diodes alone (place13075/X: 14 loads, 6 of them diodes), and it inserted 32
+# buffers for them. One such net is in the core reset tree (place14047/X: 11
+# loads, 3 diodes), where the new sg13g2_buf_1 took about 1.1 ns once routed:
+# the recovery path from core_rst_q to the job list went from +0.736 ns to
+# -0.472 ns in the first round, and to -0.805 ns in the third, because each
+# round's antenna repair adds diodes again. These nets are dont_touch while
+# repair_design runs, and it still repairs slew and load on all other nets.
+# None of these nets missed a slew or load limit on the extracted final
+# database, and the load check below still judges them.
+set fanout_limit 8
+set diode_only_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr loads
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            incr diodes
+        }
+    }
+    if {$loads > $fanout_limit && $loads - $diodes <= $fanout_limit} {
+        # The database's net name keeps its escaped brackets, as the timer's do.
+        set sta_net [get_nets -quiet [$net getName]]
+        if {[llength $sta_net] != 1} {
+            error "ECO: net [$net getName] not found by the timer"
+        }
+        lappend diode_only_nets $sta_net
+    }
+}
+puts "ECO: [llength $diode_only_nets] nets over the fanout limit only by antenna diodes, kept from fanout repair"
+if {[llength $diode_only_nets]} {
+    set_dont_touch $diode_only_nets
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {[llength $diode_only_nets]} {
+    unset_dont_touch $diode_only_nets
+}
 
 # Relieve drivers that the extraction puts near their load limit
 # repair_design judges a net by its own wire estimate, not by the extracted
