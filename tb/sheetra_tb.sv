@@ -223,7 +223,9 @@ module sheetra_tb;
         logic [31:0] rx[$];
         tx = {32'h8000_0000 | 32'(address)};
         foreach (data[i]) tx.push_back(data[i]);
-        spi_frame(tx, 32 * tx.size(), rx);
+        fork
+            spi_frame(tx, 32 * tx.size(), rx);
+        join
         foreach (rx[i]) begin
             checks++;
             if (rx[i] != 0) fail($sformatf("spi_miso bits 0x%08h in word %0d of a write frame", rx[i], i));
@@ -239,7 +241,9 @@ module sheetra_tb;
         logic [31:0] rx[$];
         tx = {32'(address)};
         for (int i = 0; i <= count; i++) tx.push_back($urandom());
-        spi_frame(tx, 32 * tx.size(), rx);
+        fork
+            spi_frame(tx, 32 * tx.size(), rx);
+        join
         checks++;
         if (rx[0] != 0 || rx[1] != 0)
             fail($sformatf("spi_miso not low in the command (0x%08h) or turnaround (0x%08h) word", rx[0], rx[1]));
@@ -1929,19 +1933,22 @@ module sheetra_tb;
         endcase
 
         power_up(test_name == "resets" ? 100.0 : 200.0);
+
+        // Run each test in a fork of its own, so that Verilator builds it as a separate coroutine;
+        // inlined together, the tests made one C++ function that took gcc 16 minutes
         case (test_name)
-            "workload", "jobs", "cancel", "edges": run_case(test_name);
-            "spi":       test_spi();
-            "resets":    test_resets();
-            "watchdog":  test_watchdog();
+            "workload", "jobs", "cancel", "edges": fork run_case(test_name); join
+            "spi":       fork test_spi(); join
+            "resets":    fork test_resets(); join
+            "watchdog":  fork test_watchdog(); join
             "refusals", "irq": begin
-                if (test_name == "refusals") test_refusals();
-                test_irq();
+                if (test_name == "refusals") fork test_refusals(); join
+                fork test_irq(); join
             end
-            "results":   test_results();
-            "mbist":     test_mbist();
-            "mbist_fault": test_mbist_fault();
-            "jobfull":   test_jobfull();
+            "results":   fork test_results(); join
+            "mbist":     fork test_mbist(); join
+            "mbist_fault": fork test_mbist_fault(); join
+            "jobfull":   fork test_jobfull(); join
             default:     fatal({"unknown test ", test_name});
         endcase
 
