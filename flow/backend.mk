@@ -26,7 +26,9 @@ $(eval $(call hash_rule,9_gds,$(FLOW_DIR)/final.def flow/9_gds.py flow/fill.py))
 $(eval $(call hash_rule,eco1,$(FLOW_DIR)/final.odb $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef flow/eco.tcl $(BACKEND_COMMON)))
 $(eval $(call hash_rule,eco2,$(FLOW_DIR)/eco1.odb $(FLOW_DIR)/eco1_slow.spef $(FLOW_DIR)/eco1_fast.spef flow/eco.tcl $(BACKEND_COMMON)))
 $(eval $(call hash_rule,eco3,$(FLOW_DIR)/eco2.odb $(FLOW_DIR)/eco2_slow.spef $(FLOW_DIR)/eco2_fast.spef flow/eco.tcl $(BACKEND_COMMON)))
-$(eval $(call hash_rule,eco,$(FLOW_DIR)/eco3.odb $(FLOW_DIR)/eco3_slow.spef $(FLOW_DIR)/eco3_fast.spef flow/eco.tcl $(BACKEND_COMMON)))
+$(eval $(call hash_rule,eco_clock,$(FLOW_DIR)/eco3.odb $(FLOW_DIR)/eco3_slow.spef $(FLOW_DIR)/eco3_fast.spef flow/eco_clock.tcl $(BACKEND_COMMON)))
+$(eval $(call hash_rule,eco4,$(FLOW_DIR)/eco_clock.odb $(FLOW_DIR)/eco_clock_slow.spef $(FLOW_DIR)/eco_clock_fast.spef flow/eco.tcl $(BACKEND_COMMON)))
+$(eval $(call hash_rule,eco,$(FLOW_DIR)/eco4.odb $(FLOW_DIR)/eco4_slow.spef $(FLOW_DIR)/eco4_fast.spef flow/eco.tcl $(BACKEND_COMMON)))
 $(eval $(call hash_rule,eco_gds,$(FLOW_DIR)/eco.def flow/9_gds.py flow/fill.py))
 
 # Clock tree and post-tree repair
@@ -71,10 +73,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_gds.hash
 		{ tail -20 $(LOG_DIR)/9_fill.log; exit 1; }
 	@grep "^fill: density\|^fill: window" $(LOG_DIR)/9_fill.log
 
-# Timing ECO on the routed database, in four rounds, with its own stream
+# Timing ECO on the routed database, in five rounds, with its own stream
 # The first round buffers slow drivers, the second and third give clock delay
-# where sizing falls short, and the fourth repairs hold on the wires of the
-# third round's delay cells.
+# where sizing falls short. The clock stage then repairs the tree itself
+# (flow/eco_clock.tcl), and the fourth and fifth rounds repair setup and hold
+# on its new wires and on those of the third round's delay cells.
 define eco_round
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).hash
 	@echo "ECO, $(3) round"
@@ -88,7 +91,18 @@ endef
 $(eval $(call eco_round,eco1,final,first))
 $(eval $(call eco_round,eco2,eco1,second))
 $(eval $(call eco_round,eco3,eco2,third))
-$(eval $(call eco_round,eco,eco3,fourth))
+
+# Clock tree repair between the third and fourth rounds
+$(FLOW_DIR)/eco_clock.odb: $(FLOW_DIR)/eco_clock.hash
+	@echo "ECO, clock tree repair"
+	ECO_INPUT=eco3 ECO_OUTPUT=eco_clock $(call RUN,eco_clock) $(OPENROAD) flow/eco_clock.tcl > $(LOG_DIR)/eco_clock.log 2>&1 || \
+		{ tail -20 $(LOG_DIR)/eco_clock.log; exit 1; }
+	@grep "^Clock ECO:" $(LOG_DIR)/eco_clock.log
+
+$(FLOW_DIR)/eco_clock_slow.spef $(FLOW_DIR)/eco_clock_fast.spef: $(FLOW_DIR)/eco_clock.odb
+
+$(eval $(call eco_round,eco4,eco_clock,fourth))
+$(eval $(call eco_round,eco,eco4,fifth))
 
 $(FLOW_DIR)/eco.def: $(FLOW_DIR)/eco.odb
 
