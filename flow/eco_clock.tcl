@@ -278,7 +278,8 @@ set slow_nets {}
 foreach name $registers {
     set pin [sta_pins $name/CLK]
     if {[get_property $pin slew_max] > $clock_pin_slew} {
-        set net [[[$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $name]] findITerm CLK] getNet]
+        # The database names keep their escaped brackets, as the timer's do.
+        set net [[[$block findInst $name] findITerm CLK] getNet]
         dict set slow_nets [$net getName] $net
     }
 }
