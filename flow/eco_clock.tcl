@@ -246,7 +246,9 @@ puts "Clock ECO: $raised_gates clock gates raised"
 # (through nested gates too) a register arrives more than gate_raise_aim
 # after the shift mean, gets a buffer beside the gate that takes all its
 # loads. Other slow gate outputs are left as they are, since the step serves
-# the shift skew and moves every register below the gate earlier.
+# the shift skew and moves every register below the gate earlier. The buffer
+# is an sg13g2_buf_8: with the decap fixed, the legalizer found no room for an
+# sg13g2_buf_16 (12 um wide) within its reach of the canceller's unit gate.
 set gate_output_slew 0.4
 set gate_buffers 0
 foreach inst [$block getInsts] {
@@ -259,7 +261,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads -location [box_corner $inst] \
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [box_corner $inst] \
         -buffer_name gate_out_buf_$gate_buffers -net_name gate_out_$gate_buffers
     puts [format "Clock ECO: buffer beside %s for a %.3f ns edge over %d loads" [$inst getName] $edge [llength $loads]]
     incr gate_buffers

@@ -136,25 +136,156 @@ list, for example after the third round::
 
 On the final database the worst recovery slack was +0.736 ns. Three causes
 add up. The first round's shift-skew step put a 0.29 ns delay cell ahead of
-the leaf that clocks ``core_rst_q``, because its launch slack (0.626 ns) was
-read from placement estimates. Each round's ``repair_design`` buffers the
-reset net for fanout with a ``sg13g2_buf_1`` (``fanout26316`` in the first
-round, ``fanout26793`` in the third) at about 1.1 ns. The second round's
+the leaf that clocks ``core_rst_q``, because it read that register's launch
+slack (0.626 ns) after the round's ``repair_design`` had put in its fanout
+buffer, whose wire the round had not yet routed. Each round's
+``repair_design`` buffers the reset net for fanout with a ``sg13g2_buf_1``
+(``fanout26316`` in the first round, ``fanout26793`` in the third) at about
+1.1 ns. Every fanout miss that ``repair_design`` found on the final database,
+20 nets, the reset net among them, was over the Liberty limit of 8 only
+because of antenna diodes, which sign-off does not count as fanout. The second round's
 ``repair_timing`` sized the first of them up and reached +0.157 ns, and the
 third round's ``repair_design`` added the next. The reset reaches the 1,024
 job-list flops through a chain of seven ``sg13g2_buf_1`` that placement
 built and three hold delay cells that the tree stage put behind the flop.
 
-The next run must change the flow, not rerun it. The fix has to keep
-``repair_design`` in the ECO rounds off the core reset tree, or follow it with
-a setup repair on extracted wires that includes the recovery checks, and it
-has to give the shift-skew step the recovery paths of the registers that it
-delays. The stages up to ``final.odb`` are not affected, so a change of
-``flow/eco.tcl`` reruns only the ECO rounds. The stream, the fill and the
-sign-off of release 1.3 were not run.
+The stages up to ``final.odb`` were not affected, so the change below reran
+only the ECO rounds. The stream, the fill and the sign-off of this first ECO
+run were not made.
+
+ECO stage change
+----------------
+
+Commit a4158c6 marks the nets that exceed the fanout limit only by antenna
+diodes dont_touch while the ECO round's ``repair_design`` runs, and clears the
+mark after it, so that slew and load are still repaired on every net and the
+load check of the round still judges them. A trial of ``repair_design`` on
+``final.odb`` with the mark inserted 7 buffers in place of 39, and none of the
+20 marked nets missed a slew or load limit on the extracted wires.
+
+Second ECO run
+--------------
+
+A clone of ec25c7d on the same build folder ran ``make signoff
+SIGNOFF_FLAGS=--record``. The stages up to ``final.odb`` had unchanged inputs
+by content hash, and the four ECO rounds ran again. The flow's figures, setup
+at the slow corner and hold at the fast one (``build/flow/reports/eco*.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup WNS
+     - hold WNS
+     - cells changed
+     - nets rerouted
+     - DRC markers
+     - time
+   * - first (``eco1``)
+     - +0.141
+     - -0.024
+     - 201
+     - 396
+     - 0
+     - 3,825 s
+   * - second (``eco2``)
+     - +0.167
+     - +0.031
+     - 27
+     - 54
+     - 0
+     - 2,513 s
+   * - third (``eco3``)
+     - -0.277
+     - +0.060
+     - 63
+     - 126
+     - 0
+     - 3,692 s
+   * - fourth (``eco``)
+     - +0.167
+     - +0.060
+     - 2
+     - 4
+     - 0
+     - 1,952 s
+
+The first round kept 20 nets out of fanout repair, delayed 18 leaf nets for
+shift skew and buffered three slow drivers. The worst setup endpoint was
+positive after every round but the third, and after the third it was
+``u_sequencer.pass_freq[31]`` (-0.277 ns), the register that the second round
+had given a clock delay cell; the third round changed only hold buffers, and
+the fourth round sized one cell and brought that endpoint to +0.166 ns. No
+round's worst path was on the core reset tree. The
+stream and fill followed (fill 4,915 s, every density and window within its
+limits).
+
+Early sign-off of the second ECO run
+------------------------------------
+
+Beside the full sign-off, ``signoff run signoff/sheetra_chip.toml -j 8
+--only logic,layout,timing`` with its own output folder judged the fourth
+round's database (runs/release_1_3_early_signoff.txt)::
+
+    PASS  slack        48 of 48 items passed, 284 s
+    FAIL  clocks       17 of 21 items passed, 477 s
+        fail slew/func/typ_1p20V_25C: 218.69 ps (at most 150), u_core.u_datapath.u_store.r2[98]$_DFF_P_/CLK; 7 of 7118 pins over
+        fail port_skew/shift/slow_1p08V_125C/clk: 2.0328 ns (at most 1.5), u_core.u_datapath.u_canceller.w1[105]$_SDFF_PN1_/CLK at 5.041, mean 3.009; 245 of 7118 port registers over
+    figures: ... setup_slack_ns=0.3334 hold_slack_ns=0.075021 ...
+    SIGNOFF FAIL sheetra_chip (not signed off): 18 passed; failed: clocks; open: routing; ...
+
+Setup and hold pass at every corner and mode, but the clock tree fails two
+limits, and both misses were already on ``final.odb`` (read with the flow's
+timer at the slow corner; the ECO rounds did not make them):
+
+- Shift port skew. The canceller's clock passes three gates: the canceller's
+  unit gate, then, from a leaf of the unit gate's branch, the w1, y and front
+  gates. The unit gate drives two ``sg13g2_buf_16`` 340 and 680 um away over
+  0.115 pF of wire, a 0.94 ns edge at the slow corner (0.83 ns in the gate,
+  0.40 ns in the slowed buffer after it). The w1 gate takes its clock from a
+  leaf at 3.545 ns, and its own tree of eight buffers adds 1.79 ns. The flow
+  reads the w1 registers 2.14 ns after its shift mean of 3.195 ns, the y
+  registers 1.71 ns and the front registers 1.40 ns after it (400 registers
+  more than 1.3 ns after the mean).
+- Clock slew. Two leaf buffers of the store's r2 branch,
+  ``clkbuf_5_20_0`` and ``clkbuf_5_21_0``, sit 280 um from their three and four
+  registers, with 0.23 pF of wire: 289 ps at the slow corner, 219 ps at the
+  typical one.
+
+The full ``make signoff`` of this database started at 08:42 and was ended
+with the session before it finished; it left no verdict.
+
+Clock tree repair stage
+-----------------------
+
+A new stage, ``flow/eco_clock.tcl`` (commits 6bc2178 and 63da883), runs
+between the third and fourth timing rounds, and a fifth round follows the
+fourth. On the third round's extracted wires it raises each clock gate whose
+registers arrive more than 1.3 ns after the shift mean to the output of the
+root buffer of its parent branch (the same clock net, so the gating is
+unchanged), buffers a gate output whose edge exceeds 0.4 ns where a register
+below it is that late, and buffers each clock net whose edge at register
+clock pins exceeds 0.17 ns at the slow corner at the centre of those pins.
+Its first run on ``eco3.odb`` stopped at the third step on a lookup by name;
+up to there it had raised the front, w1 and y gates (about 0.90, 0.78 and
+0.78 ns earlier by the input's arrivals) and buffered the unit gate, and it
+left the lane 2 accumulator gate (a 0.995 ns edge) and three bank gates
+(0.400 to 0.421 ns) as they were, since no register below them is late.
+
+The run of 63da883 from ``eco3.odb`` on the same build folder, with the
+stream, fill and ``make signoff`` after it, had not finished when this
+record was written, so the stage's figures after routing and every sign-off
+figure of release 1.3 are still to come. By the estimate of a trial on the
+fourth round's database with placement parasitics, raising the three gates
+alone takes the latest shift arrival from 1.63 to 1.36 ns after the mean.
 
 Landing checks
 --------------
+
+``bash .ci/run`` in a fresh clone of ec25c7d with an empty ``HOME``, at nice
+10 beside the second ECO run, passed 7 of 7 steps in 1,151 s; the function
+step took 587 s, where it took 2,368 s at 4716446, because the testbench now
+builds in about a minute (Testbench build time below).
 
 ``bash .ci/run`` in a fresh clone of 4716446 with an empty ``HOME`` passed 7
 of 7 steps in 2,369 s, beside the flow run. Bench 17 of 17 items, coverage
@@ -176,3 +307,19 @@ needs the own models' stuck-bit hook and is counted as not run::
     mbist_fault  not run  the PDK model has no stuck-bit hook
     bench-kit-models: FAILED, not every run passed on the PDK models
 
+
+Testbench build time
+--------------------
+
+Verilator built the whole testbench as one process, whose test dispatch and
+register-frame tasks it inlined into a C++ function of 84,480 lines; gcc took
+about 16 minutes over it. Commit ec25c7d runs each test of the final dispatch
+and the SPI transfer of each register frame in a ``fork ... join`` of its own,
+which Verilator builds as separate coroutines. The build now takes 64 s, its
+largest function has 9,303 lines, every one of the 12 runs writes a log equal
+to the earlier one but for the line number of ``$finish``, and sign-off's
+``bench`` check, run alone, passed 17 of 17 items in 96 s. Verilator's
+``/*verilator no_inline_task*/`` was refused on these tasks (they are impure),
+and forcing it gave wrong results. Icarus cannot compile this testbench either
+way (an unpacked struct in an SRAM fault package), so the change was not
+checked there.
