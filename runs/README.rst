@@ -249,3 +249,13 @@ this table.
      - 0 (flow's detailed-route check)
      - 1,047,709 after the first round
      - release_1_3.rst
+   * - release 1.3 second ECO run: the four ECO rounds again after the ECO stage change, on the same build folder
+     - ec25c7d (stages up to the finish unchanged by content hash)
+     - ECO stream and fill; sign-off command on logic, layout and timing alone: SIGNOFF FAIL on the clock check (shift port skew 2.033 ns, clock slew 218.69 ps); the full ``make signoff`` ended with the session, no verdict
+     - +0.333 (sign-off), +0.167 (flow)
+     - 0.0 (flow)
+     - +0.075 (sign-off), +0.060 (flow)
+     - 0
+     - 0 (flow's detailed-route check)
+     - 1,048,865
+     - release_1_3.rst, release_1_3_early_signoff.txt

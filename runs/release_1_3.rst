@@ -258,7 +258,7 @@ with the session before it finished; it left no verdict.
 Clock tree repair stage
 -----------------------
 
-A new stage, ``flow/eco_clock.tcl`` (commits 6bc2178 and 63da883), runs
+A new stage, ``flow/eco_clock.tcl`` (commits 6bc2178, 63da883 and 2cf21c4), runs
 between the third and fourth timing rounds, and a fifth round follows the
 fourth. On the third round's extracted wires it raises each clock gate whose
 registers arrive more than 1.3 ns after the shift mean to the output of the
@@ -266,16 +266,20 @@ root buffer of its parent branch (the same clock net, so the gating is
 unchanged), buffers a gate output whose edge exceeds 0.4 ns where a register
 below it is that late, and buffers each clock net whose edge at register
 clock pins exceeds 0.17 ns at the slow corner at the centre of those pins.
-Its first run on ``eco3.odb`` stopped at the third step on a lookup by name;
-up to there it had raised the front, w1 and y gates (about 0.90, 0.78 and
+Its first run on ``eco3.odb`` stopped at the third step on a lookup by name.
+Up to there it had raised the front, w1 and y gates (about 0.90, 0.78 and
 0.78 ns earlier by the input's arrivals) and buffered the unit gate, and it
 left the lane 2 accumulator gate (a 0.995 ns edge) and three bank gates
-(0.400 to 0.421 ns) as they were, since no register below them is late.
+(0.400 to 0.421 ns) as they were, since no register below them is late. The
+second run (63da883) made the same changes, buffered the two r2 leaves and
+the clock net of ``pass_freq[31]`` (0.193 ns) at their registers, and stopped
+in legalization: no room for the ``sg13g2_buf_16`` beside the unit gate among
+the fixed decap. The gate buffer is now an ``sg13g2_buf_8``.
 
-The run of 63da883 from ``eco3.odb`` on the same build folder, with the
-stream, fill and ``make signoff`` after it, had not finished when this
-record was written, so the stage's figures after routing and every sign-off
-figure of release 1.3 are still to come. By the estimate of a trial on the
+The run of 2cf21c4 from ``eco3.odb`` on the same build folder, with the
+fourth and fifth rounds, the stream, the fill and ``make signoff`` after it,
+had not finished when this record was written, so the stage's figures after
+routing and every sign-off figure of release 1.3 are still to come. By the estimate of a trial on the
 fourth round's database with placement parasitics, raising the three gates
 alone takes the latest shift arrival from 1.63 to 1.36 ns after the mean.
 

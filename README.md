@@ -20,14 +20,22 @@ entries and ID register). Its RTL also holds release 1.2's change, `irq` on a
 refused command, which release 1.2 made in metal. Release 1.3 is laid out by
 a new run of the whole flow from synthesis, not by a metal change. That run
 routed clean (0 DRC markers, setup -0.050 ns and hold -0.040 ns after detailed
-route), but the scripted ECO rounds do not converge on it: after the third
-round a recovery path from the core reset flop to the job list misses by
-0.805 ns (runs/release_1_3.rst, ECO rounds do not converge). The ECO stage must
-change before release 1.3 can be streamed and signed off, so release 1.3 has
-no sign-off figures yet, and its `make signoff` has not been run.
+route). With fanout repair kept off nets that exceed the limit only by antenna
+diodes, the four scripted ECO rounds ended at setup +0.167 ns and hold
++0.060 ns, and the sign-off command, run on that database for its logic,
+layout and timing checks alone, passed setup (+0.333 ns) and hold (+0.075 ns)
+but failed its clock check: shift port skew 2.033 ns against 1.5 ns at the
+canceller's w1 registers, and a 218.69 ps clock edge against 150 ps at seven
+r2 registers of the store (runs/release_1_3.rst, Early sign-off of the second
+ECO run). Both misses come from the clock tree that the flow built, and a
+clock-tree repair stage now runs between the third and fourth ECO rounds
+(`flow/eco_clock.tcl`). Its run, with the rounds, stream, fill and
+`make signoff` after it, had not finished when this README was written, so
+release 1.3 has no sign-off verdict yet.
 
-The picture shows release 1.1's ECO database, which release 1.2 keeps but for
-six spare cells and 20 nets. The figures below are release 1.2's, the last
+The picture shows release 1.3's layout after the fourth ECO round of its
+second ECO run at ec25c7d, before the clock-tree repair. The figures below are
+release 1.2's, the last
 layout judged by the sign-off command: its `make signoff SIGNOFF_FLAGS=--record` at a82f58e,
 on the databases that a run at 8d500e0 built from an empty `build/`
 (runs/release_1_2.rst, Run at a82f58e), with the own checks that ran beside
@@ -87,11 +95,18 @@ checks ran from eco/ at a82f58e, and the current build does not run them.
 
 What stays open or unchecked:
 
-- release 1.3's layout: the flow ran to the third ECO round, whose recovery
-  miss of 0.805 ns on the core reset tree needs a change of the ECO stage;
-  the stream, fill, `make signoff` and every sign-off figure of release 1.3
-  are still to come, so no figure above describes release 1.3's layout
-  (runs/release_1_3.rst)
+- release 1.3's layout: the clock-tree repair stage and the ECO rounds,
+  stream, fill and `make signoff` after it are still running or to come; the
+  last sign-off reading (logic, layout and timing checks on the database
+  before the repair) fails the clock check on shift port skew and clock slew,
+  so no figure above describes release 1.3's layout (runs/release_1_3.rst)
+- the header comment of `flow/eco.tcl` still speaks of four ECO rounds, and
+  its hold-margin comment of the third and fourth; the flow now runs five
+  rounds with the clock-tree stage between the third and the fourth, all
+  from the third at the 0.06 ns hold margin. `flow/eco_clock.tcl` also
+  repeats the legalization, rerouting and antenna steps of `flow/eco.tcl`
+  instead of sharing them. Editing `flow/eco.tcl` would rerun every round,
+  so both wait for the next change of the ECO stage
 - release 1.2's sign-off run is not one run from an empty build folder at
   one commit: the databases come from the run at 8d500e0, and the sign-off
   command and own checks from the run at a82f58e on that build folder, which
@@ -132,11 +147,11 @@ What stays open or unchecked:
   endpoints differ by up to 0.5 ns either way (runs/rc_calibration.rst)
 - the spare flops are not marked dont_touch until the clock tree is built,
   because the tree builder stops on such a flop
-- the landing checks (`bash .ci/run`) aim at 20 minutes; the landing run of
-  commit ab5cfd0 took 1,509 s (25 minutes), and a run of 960c284 here took
-  1,773 s on twelve cores, of which the base configuration's bench, coverage
-  and mutants step took 1,506 s, so the aim is not shown. A run of 4716446
-  took 2,369 s beside a flow run (runs/release_1_3.rst)
+- the landing checks (`bash .ci/run`) aim at 20 minutes; a run of ec25c7d
+  took 1,151 s at nice 10 beside an ECO run, its function step 587 s, after
+  the testbench build went from about 16 minutes to 64 s
+  (runs/release_1_3.rst, Testbench build time). One run within the aim, on a
+  shared machine, does not show the margin
 
 Cells: synthesis gave 48,179 cells without buffers at `LANES` = 8 and 44,175 at
 `LANES` = 6, so the design uses six lanes, the setting nearest the estimate of
@@ -156,7 +171,7 @@ hierarchy to run.
 | 1.0 | d0d8392 (flow of c066da5, rebuilt byte for byte by 23e3771) | 0x01 | no decap, no spare cells, plain fill | SIGNOFF OPEN, 29 passed, only the routing 'tool:' row open; setup +0.237 ns, hold +0.059 ns |
 | 1.1 | 7c319a6 (the run's checkout; later commits change only documents and run records) | 0x01 | 2.05 nF of decap, 87 spare groups of 16 cells, grid current density checked | SIGNOFF OPEN, 28 passed, only the routing 'tool:' row open; setup +0.252 ns, hold +0.076 ns; flow's own +0.101 ns and +0.060 ns |
 | 1.2 | a82f58e (the sign-off run's checkout; its databases were built at 8d500e0, and the commits between change no design, flow or sign-off file; later commits change the stricter antenna target, a log name and documents) | 0x02 | release 1.1's base layers with six spare cells rewired on Metal1 to Metal3 and Via1, Via2: `irq` on a refused command, metal revision 0x02 | SIGNOFF OPEN, 29 passed, only the routing 'tool:' row open; setup +0.252 ns, hold +0.076 ns; flow's own +0.101 ns and +0.060 ns; own checks pass but the pending `supply_droop` and `spare_reach` rows, so not closed |
-| 1.3 | not yet fixed: the RTL is that of c24a976 | 0x03 | a new run of the whole flow from the release 1.3 RTL (end bin of a SEARCH in six bits, and release 1.2's `irq` change) | not yet run |
+| 1.3 | not yet fixed: the RTL is that of c24a976 | 0x03 | a new run of the whole flow from the release 1.3 RTL (end bin of a SEARCH in six bits, and release 1.2's `irq` change) | not yet run in full; logic, layout and timing checks on the database before the clock-tree repair: SIGNOFF FAIL on the clock check, setup +0.333 ns, hold +0.075 ns |
 
 Release 1.0 in figures, from its clean run (runs/clean_signoff.rst): setup
 +0.237 ns and hold +0.059 ns in sign-off, flow's own final slack +0.075 ns
@@ -198,7 +213,8 @@ bars admit no open item, and the routing item is open.
 To build every hand-off view from a clean checkout, run `make views`. It
 first runs the whole flow (synthesis, floorplan, power grid, placement with
 the spare groups, clock tree, global route, decap, detailed route, finish,
-four ECO rounds, stream, seal ring and fill). The views take about two
+three ECO rounds, the clock-tree repair, two more ECO rounds, stream, seal
+ring and fill). The views take about two
 minutes more and land in `build/handoff/`:
 
 | file | view |
@@ -243,7 +259,7 @@ run (runs/release_1_1.rst, Third run).
 | `make check-floorplan` | holds the placed design to the floorplan, spare and scan targets |
 | `make bad-check-floorplan` | runs the floorplan check on three bad spare layouts, each of which must fail |
 | `make gds` | clock tree, routing, finish and the final GDS with seal ring and fill |
-| `make eco` | the four scripted ECO rounds on the routed database, with their stream and fill |
+| `make eco` | the scripted ECO on the routed database: three timing rounds, the clock-tree repair, two more timing rounds, with their stream and fill |
 | `make signoff` | everything from the checkout to the final stream, then the sign-off command with the own checks, the package checks, the floorplan check and the formal proofs beside it |
 | `make formal` | the proofs that surviving mutants change no port (runs/mutants.rst), each with a bad input that must fail |
 | `make supply_droop` | the ngspice transient of the core supply through a cancellation pass (doc/power.rst, Supply droop) |
