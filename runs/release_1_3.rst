@@ -276,10 +276,32 @@ the clock net of ``pass_freq[31]`` (0.193 ns) at their registers, and stopped
 in legalization: no room for the ``sg13g2_buf_16`` beside the unit gate among
 the fixed decap. The gate buffer is now an ``sg13g2_buf_8``.
 
-The run of 2cf21c4 from ``eco3.odb`` on the same build folder, with the
-fourth and fifth rounds, the stream, the fill and ``make signoff`` after it,
-had not finished when this record was written, so the stage's figures after
-routing and every sign-off figure of release 1.3 are still to come. By the estimate of a trial on the
+The run of 2cf21c4 from ``eco3.odb`` on the same build folder (``make
+signoff SIGNOFF_FLAGS=--record``, started 19:30) made the same changes, routed
+the 11 touched nets with 0 DRC markers and ended, in the flow's timer::
+
+    Clock ECO: after shift mean 3.071 ns, latest 1.362 ns after it (u_core.u_datapath.g_lane\[2\].g_other.u_lane.acc_i\[8\]$_DFF_P_), earliest 1.529 ns before it (u_core.u_sequencer.finish_err_job$_DFFE_PN0P_)
+    Clock ECO: setup WNS -0.277 to -0.700 ns, hold WNS 0.060 to -0.004 ns, latest shift arrival 2.143 to 1.362 ns after the mean, worst register clock edge 0.164 ns, 0 DRC markers
+
+The sign-off command's timing group, run on this database with a scratch copy
+of the configuration that names the stage (not committed), passed the clock
+check, 21 of 21 items, and failed setup on two endpoints, the worst
+-0.508 ns from the NCO to the canceller's ``y_q[49]``, whose clock the raised
+y gate now brings 0.78 ns earlier (runs/release_1_3_clock_stage_timing.txt)::
+
+    FAIL  slack        46 of 48 items passed, 329 s
+    PASS  clocks       21 of 21 items passed, 528 s
+    figures: period_ns=8.333 setup_slack_ns=-0.50768 hold_slack_ns=0.024109 ...
+
+The fourth round then gave ``y_q[49]`` and three w1 registers a clock delay
+cell each (setup 0.086 to 0.295 ns and so on, by its estimate) and changed 39
+cells. Its routed result, the fifth round, the stream, the fill and the full
+``make signoff`` had not finished when this record was written, so release
+1.3 has no sign-off verdict yet. The flow's earliest shift register,
+``finish_err_job``, lies 1.529 ns before the flow's mean, where the ECO's
+shift-skew step keeps its leaf for want of launch slack (0.192 ns); sign-off
+passed that item on this database, since its arrivals read lower than the
+flow's. By the estimate of a trial on the
 fourth round's database with placement parasitics, raising the three gates
 alone takes the latest shift arrival from 1.63 to 1.36 ns after the mean.
 

@@ -29,9 +29,12 @@ canceller's w1 registers, and a 218.69 ps clock edge against 150 ps at seven
 r2 registers of the store (runs/release_1_3.rst, Early sign-off of the second
 ECO run). Both misses come from the clock tree that the flow built, and a
 clock-tree repair stage now runs between the third and fourth ECO rounds
-(`flow/eco_clock.tcl`). Its run, with the rounds, stream, fill and
-`make signoff` after it, had not finished when this README was written, so
-release 1.3 has no sign-off verdict yet.
+(`flow/eco_clock.tcl`). On its database the sign-off command's timing group
+passed the clock check (21 of 21 items) and missed setup on two canceller
+endpoints (worst -0.508 ns), which the fourth ECO round was repairing with
+clock delay cells when this README was written; the rounds after it, the
+stream, the fill and `make signoff` had not finished, so release 1.3 has no
+sign-off verdict yet.
 
 The picture shows release 1.3's layout after the fourth ECO round of its
 second ECO run at ec25c7d, before the clock-tree repair. The figures below are
