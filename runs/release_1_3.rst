@@ -294,10 +294,25 @@ y gate now brings 0.78 ns earlier (runs/release_1_3_clock_stage_timing.txt)::
     figures: period_ns=8.333 setup_slack_ns=-0.50768 hold_slack_ns=0.024109 ...
 
 The fourth round then gave ``y_q[49]`` and three w1 registers a clock delay
-cell each (setup 0.086 to 0.295 ns and so on, by its estimate) and changed 39
-cells. Its routed result, the fifth round, the stream, the fill and the full
-``make signoff`` had not finished when this record was written, so release
-1.3 has no sign-off verdict yet. The flow's earliest shift register,
+cell each and changed 39 cells (3,345 s)::
+
+    ECO: setup WNS -0.700 to 0.178 ns, hold WNS -0.004 to 0.059 ns, 39 cells changed, 0 DRC markers
+
+Sign-off's timing group on the fourth round's database, again through a
+scratch copy of the configuration, passed all eight of its checks
+(runs/release_1_3_eco4_timing.txt)::
+
+    PASS  slack        48 of 48 items passed, 349 s
+    PASS  clocks       21 of 21 items passed, 545 s
+    figures: period_ns=8.333 setup_slack_ns=0.34543 hold_slack_ns=0.075017 ...
+    port_skew/shift/slow_1p08V_125C/clk 1.4349 ns (at most 1.5), u_core.u_sequencer.finish_err_job$_DFFE_PN0P_/CLK at 1.457, mean 2.892
+    port_skew/capture/slow_1p08V_125C/clk 0.40143 ns (at most 0.5)
+    slew/func/typ_1p20V_25C 110.5 ps (at most 150)
+
+The shift port skew now has its worst on the early side, 0.065 ns inside the
+limit. The fifth round, the stream, the fill and the full ``make signoff``
+had not finished when this record was written, so release 1.3 has no
+sign-off verdict yet. The flow's earliest shift register,
 ``finish_err_job``, lies 1.529 ns before the flow's mean, where the ECO's
 shift-skew step keeps its leaf for want of launch slack (0.192 ns); sign-off
 passed that item on this database, since its arrivals read lower than the

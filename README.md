@@ -31,10 +31,13 @@ ECO run). Both misses come from the clock tree that the flow built, and a
 clock-tree repair stage now runs between the third and fourth ECO rounds
 (`flow/eco_clock.tcl`). On its database the sign-off command's timing group
 passed the clock check (21 of 21 items) and missed setup on two canceller
-endpoints (worst -0.508 ns), which the fourth ECO round was repairing with
-clock delay cells when this README was written; the rounds after it, the
-stream, the fill and `make signoff` had not finished, so release 1.3 has no
-sign-off verdict yet.
+endpoints (worst -0.508 ns). After the fourth ECO round, which gave those
+registers clock delay cells, the timing group passed every check: setup
++0.345 ns, hold +0.075 ns, shift port skew 1.435 ns against 1.5 ns (now on
+the early side, at `finish_err_job`), clock slew 110.5 ps
+(runs/release_1_3.rst, Clock tree repair stage). The fifth round, the
+stream, the fill and `make signoff` had not finished when this README was
+written, so release 1.3 has no sign-off verdict yet.
 
 The picture shows release 1.3's layout after the fourth ECO round of its
 second ECO run at ec25c7d, before the clock-tree repair. The figures below are
