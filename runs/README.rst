@@ -259,3 +259,13 @@ this table.
      - 0 (flow's detailed-route check)
      - 1,048,865
      - release_1_3.rst, release_1_3_early_signoff.txt
+   * - release 1.3 clock-tree repair: the clock stage on the third round's database, then the fourth and fifth rounds, on the same build folder
+     - 2cf21c4
+     - fifth ECO round; sign-off command on logic, layout and timing: SIGNOFF PARTIAL, 19 passed, only the routing 'tool:' row open; stream, fill and full sign-off still running
+     - +0.346 (sign-off), +0.177 (flow)
+     - 0.0 (flow)
+     - +0.075 (sign-off), +0.060 (flow)
+     - 0
+     - 0 (flow's detailed-route check)
+     - 1,049,500 (sign-off figure)
+     - release_1_3.rst, release_1_3_early_signoff_2.txt

@@ -310,9 +310,27 @@ scratch copy of the configuration, passed all eight of its checks
     slew/func/typ_1p20V_25C 110.5 ps (at most 150)
 
 The shift port skew now has its worst on the early side, 0.065 ns inside the
-limit. The fifth round, the stream, the fill and the full ``make signoff``
-had not finished when this record was written, so release 1.3 has no
-sign-off verdict yet. The flow's earliest shift register,
+limit. The fifth round sized one cell (1,459 s)::
+
+    ECO: setup WNS 0.178 to 0.177 ns, hold WNS 0.059 to 0.060 ns, 1 cells changed, 0 DRC markers
+
+With the committed configuration, ``signoff run signoff/sheetra_chip.toml -j 8
+--only logic,layout,timing`` on the fifth round's database, beside its stream
+and fill, passed 19 checks and left only the routing 'tool:' row open
+(runs/release_1_3_early_signoff_2.txt)::
+
+    PASS  slack        48 of 48 items passed, 211 s
+    PASS  clocks       21 of 21 items passed, 471 s
+    OPEN  routing      4 of 5 items passed, 1449 s
+    figures: ... power_mw=96.538 period_ns=8.333 setup_slack_ns=0.34625 hold_slack_ns=0.075017 ...
+    SIGNOFF PARTIAL sheetra_chip (not signed off): 19 passed; open: routing; not applicable: frozen; not run: lock, design, bench, coverage, mutants, gatesim, drc, lvs, rebuilt, levels, goals, faults, record
+
+Its clock items: shift port skew 1.435 ns against 1.5 ns (``finish_err_job``,
+early), capture 0.401 ns and func 0.292 ns against 0.5 ns, clock slew
+110.5 ps against 150 ps. The stream, the fill and the full ``make signoff``
+(DRC, LVS, bench, coverage, mutants, gate simulation and the own checks) had
+not finished when this record was written, so release 1.3 has no sign-off
+verdict yet. The flow's earliest shift register,
 ``finish_err_job``, lies 1.529 ns before the flow's mean, where the ECO's
 shift-skew step keeps its leaf for want of launch slack (0.192 ns); sign-off
 passed that item on this database, since its arrivals read lower than the

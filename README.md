@@ -35,9 +35,12 @@ endpoints (worst -0.508 ns). After the fourth ECO round, which gave those
 registers clock delay cells, the timing group passed every check: setup
 +0.345 ns, hold +0.075 ns, shift port skew 1.435 ns against 1.5 ns (now on
 the early side, at `finish_err_job`), clock slew 110.5 ps
-(runs/release_1_3.rst, Clock tree repair stage). The fifth round, the
-stream, the fill and `make signoff` had not finished when this README was
-written, so release 1.3 has no sign-off verdict yet.
+(runs/release_1_3.rst, Clock tree repair stage). On the fifth round's
+database, the one that is streamed, the command's logic, layout and timing
+groups passed 19 checks with only the routing 'tool:' row open (setup
++0.346 ns, hold +0.075 ns). Its stream, fill and full `make signoff` (DRC,
+LVS, bench, coverage, mutants, gate simulation, own checks) had not finished
+when this README was written, so release 1.3 has no sign-off verdict yet.
 
 The picture shows release 1.3's layout after the fourth ECO round of its
 second ECO run at ec25c7d, before the clock-tree repair. The figures below are
@@ -101,11 +104,13 @@ checks ran from eco/ at a82f58e, and the current build does not run them.
 
 What stays open or unchecked:
 
-- release 1.3's layout: the clock-tree repair stage and the ECO rounds,
-  stream, fill and `make signoff` after it are still running or to come; the
-  last sign-off reading (logic, layout and timing checks on the database
-  before the repair) fails the clock check on shift port skew and clock slew,
-  so no figure above describes release 1.3's layout (runs/release_1_3.rst)
+- release 1.3's layout: the stream, fill and full `make signoff` of the
+  fifth ECO round's database are still to come; its logic, layout and
+  timing groups pass, but no figure in the table above describes release
+  1.3's layout (runs/release_1_3.rst)
+- release 1.3's shift port skew, 1.435 ns against 1.5 ns, is thin; its worst
+  register, `finish_err_job`, sits on a leaf that the ECO's shift-skew step
+  cannot delay for want of launch slack (0.191 ns)
 - the header comment of `flow/eco.tcl` still speaks of four ECO rounds, and
   its hold-margin comment of the third and fourth; the flow now runs five
   rounds with the clock-tree stage between the third and the fourth, all
