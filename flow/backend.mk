@@ -117,13 +117,18 @@ $(FLOW_DIR)/eco.gds: $(FLOW_DIR)/eco_gds.hash
 	@grep "^fill: density\|^fill: window" $(LOG_DIR)/eco_fill.log
 
 # Pictures of the final layout for the run records
+# The pictures are committed, so a fresh checkout dates them after the build
+# folder's database: they follow the content hash of their inputs instead.
 picture: runs/final.png runs/spares_decap.png
 
-runs/final.png: $(FLOW_DIR)/eco.odb flow/picture.tcl flow/shrink_image.py
+$(eval $(call hash_rule,picture,$(FLOW_DIR)/eco.odb flow/picture.tcl flow/shrink_image.py))
+$(eval $(call hash_rule,spare_map,$(FLOW_DIR)/eco.odb flow/spare_map.tcl flow/settings.tcl))
+
+runs/final.png: $(FLOW_DIR)/picture.hash
 	$(OPENROAD) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 	$(PYTHON_EXE) flow/shrink_image.py $(FLOW_DIR)/final_full.png $@ 2
 
-runs/spares_decap.png: $(FLOW_DIR)/eco.odb flow/spare_map.tcl flow/settings.tcl
+runs/spares_decap.png: $(FLOW_DIR)/spare_map.hash
 	DATABASE=$(FLOW_DIR)/eco.odb OUTPUT=$@ $(OPENROAD) flow/spare_map.tcl > $(LOG_DIR)/spare_map.log 2>&1 || \
 		{ tail -20 $(LOG_DIR)/spare_map.log; exit 1; }
 	@grep "^spare_map:" $(LOG_DIR)/spare_map.log | tail -1

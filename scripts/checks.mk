@@ -407,7 +407,7 @@ ANTENNA_DIR := $(CHECKS_DIR)/antenna_strict
 .PHONY: antenna-strict
 
 antenna-strict: $(FINAL_GDS)
-	@mkdir -p $(ANTENNA_DIR)
+	@mkdir -p $(ANTENNA_DIR) $(LOG_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
 	@rm -f $(ANTENNA_DIR)/antenna.lyrdb
