@@ -237,7 +237,7 @@ near 3.9%.
    * - SR-1
      - high
      - the placed decap (2.53 nF in the trial) gives a charge-balance droop of 130 mV, 10.8% of the supply, against the 5% allowance, and even every free row site as decap would give 6.8% (first reported as 6.6%, a slip in the arithmetic)
-     - the measured count, capacitance and droop estimate stand in the power document (Decoupling capacitance), with the pessimism of the model stated. In release 1.2 an ngspice transient of a lumped model of package, grid and die replaced the charge-balance estimate: 7.35% at the step with an assumed 2.0 nH a core pad, and 5% at 1.16 nH, which the integration notes now set as the package bound. The droop at the assumed package stays open
+     - the measured count, capacitance and droop estimate stand in the power document (Decoupling capacitance), with the pessimism of the model stated. In release 1.2 an ngspice transient of a lumped model of package, grid and die replaced the charge-balance estimate: 7.35% at the step with an assumed 2.0 nH a core pad, and 5% at 1.16 nH, which the integration notes now set as the package bound. On release 1.3's final database the same check gives 7.75% and 1.14 nH. The droop at the assumed package stays open
      - own check ``supply_droop`` in ``make signoff`` (listed open with its figure), and its bad input ``bad_supply_droop``
    * - SR-2
      - medium

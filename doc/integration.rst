@@ -105,7 +105,7 @@ leads and bond wires resonate with the capacitance of the die close to the
 120 MHz clock. The power document (Decoupling capacitance, Supply droop)
 estimates it with a lumped model of package, grid and die, and the limits
 below follow from that model. With the figures of a typical wire-bonded QFN
-(2.0 nH and 80 mOhm a pin) the droop is 7.35% of the supply against the 5%
+(2.0 nH and 80 mOhm a pin) the droop is 7.75% of the supply against the 5%
 allowance, so the package must do better than that.
 
 .. list-table:: Package and board requirements of the core supply
@@ -116,7 +116,7 @@ allowance, so the package must do better than that.
      - note
    * - inductance of each core VDD and VSS pad, lead and bond wire together
      - at most 1.1 nH
-     - the droop reaches 5% at 1.16 nH (ECO database of release 1.1)
+     - the droop reaches 5% at 1.14 nH (final database of release 1.3; 1.16 nH on release 1.1's)
    * - loop inductance of each core VDD and VSS pair, mutual inductance
        included
      - at most 2.2 nH
@@ -478,12 +478,12 @@ MISO line with other devices only through a buffer on the board. The
 Spare cells and decap
 ---------------------
 
-The base layers hold 87 spare groups (1,392 cells) for later metal-only fixes.
-Each group is a cluster of 16 cells within 25 um of its centre (20.1 um at
-most in this layout), and every logic cell lies within 150 um of a group
-centre in a straight line (137.3 um at most). The spares take 1.88% of the
-area of all placed standard cells, spares, ties and repair buffers included,
-against a bound of 2%. The floorplan check measures all three on the placed
+The base layers of release 1.3 hold 89 spare groups (1,424 cells) for later
+metal-only fixes, none of them used. Each group is a cluster of 16 cells
+within 25 um of its centre (21.3 um at most in this layout), and every logic
+cell lies within 150 um of a group centre in a straight line (138.2 um at
+most). The spares take 1.92% of the area of all placed standard cells,
+spares, ties and repair buffers included, against a bound of 2%. The floorplan check measures all three on the placed
 database. A group holds the cells below,
 chosen for the fixes a metal-only ECO usually needs: an added term in a state
 decode, an inverted polarity, a new select and one more register bit.
@@ -570,7 +570,9 @@ one; routed again it extracted whole.
 Release 1.2 on the spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 changes the function in metal alone (interface document,
+Release 1.3 is a new layout that carries release 1.2's change in its RTL and
+uses no spare. This section describes release 1.2's metal change on release
+1.1's layout, as an example of such a fix. Release 1.2 changes the function in metal alone (interface document,
 Interrupt and ID register). The ECO stage reads the release 1.1 ECO database,
 takes six spare cells from the nearest groups that have them free, and
 rewires them. The base layers, the placement, the clock tree and every layer
@@ -621,11 +623,11 @@ Metal3 (1,310 um in all, 448 um on Metal2 and 862 um on Metal3), so the
 changed masks are Metal1 (only the landings of Via1), Metal2, Metal3, Via1 and
 Via2, with the fill drawn again.
 
-After release 1.2, 1,386 spare cells are left: every group still holds its
+After release 1.2, 1,386 spare cells were left on its layout: every group still holds its
 inverters, AND-OR-invert, OR-AND-invert, exclusive-or, buffer and flop, and 84
 groups hold a mux. Group 3 has one NAND and no NOR left, and groups 3, 15 and 54
-no mux. The reach check counts a group only while none of its cells is used,
-and measures that coverage on the ECO database (Open items).
+no mux. Its reach check counted a group only while none of its cells was
+used, and left 418 logic cells over 150 um from every unused group.
 
 Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill part of the free
 row sites, placed before detailed routing and fixed in place. The ECO stage
@@ -637,18 +639,14 @@ droop are given in the power document (Decoupling capacitance).
 Open items
 ----------
 
-Release 1.3 is laid out by a new run of the whole flow, which has not yet
-reached sign-off, so the figures in these notes are those of release 1.2's
-layout until that run ends. The items below are those of release 1.2's sign-off
-run. The routing item is the only item of the sign-off command left open on
-release 1.1 (one ``make signoff`` from a fresh clone of commit 7c319a6, run
-record "Release 1.1", Third run) and on release 1.2 (``make signoff`` at commit
-a82f58e on the databases built from an empty build folder at 8d500e0, run
-record "Release 1.2", Clean run). Setup, hold, port skew, clock slew, the
-electrical limits, DRC, LVS and IR drop are met in both. The droop and reach
-items are own checks of release 1.2's ``make signoff``, and the figures below
-are that run's. The routing and droop items stand in the sign-off pending
-list.
+The items below are those of release 1.3's sign-off run: ``make signoff`` in
+a clone of commit 7da3cd4 on the databases that the same flow built on one
+build folder (run record "Release 1.3", Sign-off). The routing item is the
+only item of the sign-off command left open, as on releases 1.1 and 1.2.
+Setup, hold, port skew, clock slew, the electrical limits, DRC, LVS and IR
+drop are met. The droop item is an own check of that run, and the antenna
+item comes from the kit's stricter antenna view on that run's stream. The
+routing and droop items stand in the sign-off pending list.
 
 .. list-table::
    :header-rows: 1
@@ -656,34 +654,32 @@ list.
    * - item
      - figure
      - status
-   * - ``sheetra_chip:routing:top_layer`` and
-       ``sheetra_chip_eco1:routing:top_layer``
+   * - ``sheetra_chip:routing:top_layer``
      - the 24 signal pad nets show on TopMetal2 only at the kit's pad pins and
        bond pads, and the own routing-layer check finds no routed wire above
        Metal5
      - fault of the sign-off command, unchanged with signoff 1.6d
    * - ``supply_droop``
-     - 88.2 mV (7.35%) at the start of a pass with an assumed 2.0 nH a core
-       pad, against 5%; 5% is reached at 1.16 nH
+     - 93.0 mV (7.75%) at the start of a pass with an assumed 2.0 nH a core
+       pad, against 5%; 5% is reached at 1.14 nH
      - open; the package bound under Package and board follows from it
-   * - ``spare_reach``
-     - 418 logic cells lie over 150 um from every spare group with no used
-       cell (farthest 636.5 um), round groups 3, 15 and 54 and 13 buffers
-       placed after the floorplan check
-     - open, and a bar of release 1.2 that is not met; a later metal fix
-       near those groups must take spares from a group further away
+   * - stricter antenna view
+     - two nets at a cumulative ratio of 200.81 and 200.83 against 200, at
+       the scan flops ``group_q[26]`` of lane 1 and ``index_e3[61]`` of the
+       NCO
+     - open; sign-off's antenna check finds no net over a rule
 
 The routing item does not change a pin, a supply or a board rule in these
 notes.
 
-On release 1.1's layout, which release 1.2 keeps, the clock slew (149.34 ps against 150 ps, at
-``u_nco.freq[20]``) and the shift and capture port skews (1.437 ns against
-1.5 ns, 0.475 ns against 0.5 ns) pass with little to spare, so a metal-only
-fix near the NCO must time the clocks again. The supply droop at the start
-of a pass is 7.35% of the supply against the 5% allowance with an assumed
-package of 2.0 nH a core pad (power document, Supply droop), so the package
-bound of Package and board above is a requirement of this chip, not a
-margin. Place the board's decoupling next to the core supply pads.
+On release 1.3's layout the shift port skew (1.435 ns against 1.5 ns, at
+``finish_err_job``) and the capture port skew at the fast corner (0.486 ns
+against 0.5 ns, at ``miso_q``) pass with little to spare, so a metal-only fix
+must time the clocks again. The supply droop at the start of a pass is 7.75%
+of the supply against the 5% allowance with an assumed package of 2.0 nH a
+core pad (power document, Supply droop), so the package bound of Package and
+board above is a requirement of this chip, not a margin. Place the board's
+decoupling next to the core supply pads.
 
 Hand-off views
 --------------
@@ -692,7 +688,10 @@ Hand-off views
 ``build/handoff/``, writing them from the flow's final database (rules in
 ``flow/views.mk``). From a clean checkout, ``make views`` first runs the whole
 flow up to the final stream with its seal ring and fill. The views of release
-1.2 are built in the same way at commit a82f58e. For release 1.1 the flow took 5 hours 11 minutes at
+1.2 are built in the same way at commit a82f58e. For release 1.3 the stages
+took 9 hours 31 minutes at 8 threads on a machine of 15 cores at 2.0 GHz, of
+which the five ECO rounds and the clock-tree repair took 4 hours 49 minutes
+(run record "Release 1.3"). For release 1.1 the flow took 5 hours 11 minutes at
 8 threads on a machine of 15 cores (synthesis to placement 10 minutes, tree 22,
 global route with decap 36, detailed route 54, finish 5, the four ECO rounds
 44, 29, 31 and 18, the ECO stream and fill 62; run record "Release 1.1", Third

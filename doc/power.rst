@@ -572,52 +572,59 @@ Results
 ^^^^^^^
 
 The check also runs the model at the pad inductances of the table and finds by
-interpolation where the droop reaches the allowance.
+interpolation where the droop reaches the allowance. The table comes from the
+check in release 1.3's ``make signoff`` at 7da3cd4, on its final database,
+whose model differs from release 1.1's above in a die capacitance of
+2,884.9 pF (1,992.3 pF of it decap: 51,215 ``sg13g2_decap_8`` and 9,807
+``sg13g2_decap_4``), grid resistances of 97.9 and 59.8 mOhm, a pass current
+of 82.22 mA on average and 270 mA at its peak, 1.86 mA at idle and a static
+grid drop of 12.96 mV.
 
-.. list-table:: Droop on the ECO database of release 1.1
+.. list-table:: Droop on the final database of release 1.3 (run at 7da3cd4)
    :header-rows: 1
 
    * - Inductance a pad (nH)
      - At the step
      - In steady passes
    * - 0.5
-     - 38.7 mV (3.23%)
-     - 38.7 mV (3.23%)
+     - 39.5 mV (3.29%)
+     - 39.5 mV (3.29%)
    * - 1.0
-     - 53.3 mV (4.44%)
-     - 53.3 mV (4.44%)
-   * - 1.17
-     - 60.1 mV (5.01%)
-     - 60.1 mV (5.01%)
+     - 54.2 mV (4.51%)
+     - 54.1 mV (4.51%)
+   * - 1.14
+     - 5% (interpolated)
+     - 5% (interpolated)
    * - 1.5
-     - 76.7 mV (6.39%)
-     - 76.7 mV (6.39%)
+     - 78.8 mV (6.57%)
+     - 78.8 mV (6.57%)
    * - 2.0, assumed package
-     - 88.2 mV (7.35%)
-     - 87.1 mV (7.26%)
+     - 93.0 mV (7.75%)
+     - 92.4 mV (7.70%)
    * - 3.0
-     - 82.2 mV (6.85%)
-     - 57.7 mV (4.81%)
+     - 87.2 mV (7.27%)
+     - 61.2 mV (5.10%)
    * - 5.0
-     - 93.4 mV (7.78%)
-     - 39.4 mV (3.28%)
+     - 95.9 mV (7.99%)
+     - 40.5 mV (3.37%)
    * - 10.0
-     - 113.6 mV (9.46%)
-     - 35.0 mV (2.92%)
+     - 116.8 mV (9.74%)
+     - 35.8 mV (2.99%)
    * - 20.0
-     - 150.1 mV (12.51%)
-     - 32.9 mV (2.74%)
+     - 153.6 mV (12.80%)
+     - 33.6 mV (2.80%)
 
-At 2.0 nH a pad the package loop and the 2.94 nF of the die resonate at
-114 MHz, close to the 120 MHz clock, so every cycle of a pass rings almost as
+At 2.0 nH a pad the package loop and the 2.88 nF of the die resonate at
+115 MHz, close to the 120 MHz clock, so every cycle of a pass rings almost as
 deep as the step. Above 3 nH the resonance falls below the clock and the
 steady droop eases, but the step droop keeps growing with the inductance.
 At 0.05 nH a pad, where little more than the package resistance and the grid
-remain, the droop is 19.5 mV. The droop reaches the 5% allowance at 1.16 nH a
-pad (2.33 nH for the loop of one pair), and every inductance above that misses
-it, at the step or in the pass.
+remain, the droop is 19.5 mV. The droop reaches the 5% allowance at 1.14 nH a
+pad (2.28 nH for the loop of one pair), and every inductance above that misses
+it, at the step or in the pass. On release 1.1's ECO database the same check
+gave 88.2 mV (7.35%) at the step and reached 5% at 1.16 nH.
 
-With the assumed package the check fails with 88.2 mV (7.35%) at the step, and
+With the assumed package the check fails with 93.0 mV (7.75%) at the step, and
 the droop stays an open item of the chip at that figure. The package
 requirement that follows from the bound is given in the integration notes
 (Supplies, Package and board).

@@ -269,3 +269,13 @@ this table.
      - 0 (flow's detailed-route check)
      - 1,049,500 (sign-off figure)
      - release_1_3.rst, release_1_3_early_signoff_2.txt
+   * - release 1.3 sign-off: stream, fill and ``make signoff SIGNOFF_FLAGS=--record`` on the same build folder, rebuilding no earlier stage
+     - 7da3cd4 (databases of the runs at c24a976, ec25c7d and 2cf21c4)
+     - ECO stream with seal ring and fill, sign-off command and own checks: SIGNOFF OPEN, 28 checks passed, only the routing 'tool:' row open; own checks pass but the pending ``supply_droop`` row
+     - +0.346 (sign-off), +0.177 (flow)
+     - 0.0
+     - +0.075 (sign-off), +0.060 (flow)
+     - 0
+     - 0 (DRC deck, main, extra and density rules)
+     - 1,049,460 (sign-off figure)
+     - release_1_3.rst, release_1_3_signoff.txt, signoff.csv

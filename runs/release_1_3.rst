@@ -328,15 +328,72 @@ and fill, passed 19 checks and left only the routing 'tool:' row open
 Its clock items: shift port skew 1.435 ns against 1.5 ns (``finish_err_job``,
 early), capture 0.401 ns and func 0.292 ns against 0.5 ns, clock slew
 110.5 ps against 150 ps. The stream, the fill and the full ``make signoff``
-(DRC, LVS, bench, coverage, mutants, gate simulation and the own checks) had
-not finished when this record was written, so release 1.3 has no sign-off
-verdict yet. The flow's earliest shift register,
+followed (Sign-off below). The flow's earliest shift register,
 ``finish_err_job``, lies 1.529 ns before the flow's mean, where the ECO's
 shift-skew step keeps its leaf for want of launch slack (0.192 ns); sign-off
 passed that item on this database, since its arrivals read lower than the
 flow's. By the estimate of a trial on the
 fourth round's database with placement parasitics, raising the three gates
 alone takes the latest shift arrival from 1.63 to 1.36 ns after the mean.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of 7da3cd4,
+whose flow files are those of 2cf21c4, on the same build folder. Every stage
+up to the fifth ECO round was kept by its content hash; the stream (31 s) and
+the fill (4,978 s) ran, then the sign-off command at 12 jobs with the own
+checks, the package checks, the floorplan check and the formal proofs beside
+it. The command ended in SIGNOFF OPEN with 28 checks passed and only the
+routing 'tool:' row open (runs/release_1_3_signoff.txt)::
+
+    OPEN  routing      4 of 5 items passed, 1973 s
+    PASS  lvs          25 of 25 items passed, 2621 s
+    PASS  drc          3 of 3 items passed, 6924 s
+    figures: ... cell_area_um2=1.0495e+06 wire_length_um=3.8108e+06 power_mw=96.538 period_ns=8.333 setup_slack_ns=0.34625 hold_slack_ns=0.075017 ...
+    SIGNOFF OPEN sheetra_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+The routing item fails only ``top_layer``, on the 24 signal pad nets at the
+kit's pad pins and bond pads on TopMetal2, as in every earlier release; the
+own ``routing_layers`` check found 926,151 signal and clock shapes on 63,571
+nets and none above Metal5 outside the pads. The clock items: port skew
+0.292 ns in func, 0.401 ns in capture at the slow corner and 0.486 ns at the
+fast one (``miso_q``), 1.435 ns in shift (``finish_err_job``, early), and a
+clock slew of 110.5 ps. The command wrote 22 figures to ``runs/signoff.csv``.
+
+Every own check passed but ``supply_droop``, which is listed open::
+
+    supply_droop: FAIL 93.0 mV (7.75%) at the step, 2 nH a pad, over the 5% allowance (64 s)
+    own checks: supply_droop failed and is listed as open
+    own checks: PASS, 1 listed open
+
+On this database the droop model has 2,884.9 pF of die capacitance
+(1,992.3 pF of decap) and a pass current of 82.22 mA, against 2,940.6 pF and
+81.53 mA on release 1.1's, and it reaches the 5% allowance at 1.14 nH a pad
+(1.16 nH on release 1.1's). The floorplan check passed at 52.8% utilization,
+with 89 spare groups in 1.92% of the cell area and every logic cell within
+138.2 um of a group at placement. The formal proofs all passed, and each bad
+input failed.
+
+In a second clone of 7da3cd4 with its own build folder, ``make antenna-strict
+FINAL_GDS=<the run's eco.gds>`` ran beside the command. It first stopped
+because that build folder had no log folder for its time file, which the
+target now creates. Its second start wrote 16 markers: two nets, each at the
+two gate shapes of one scan flop input, over the ratio of 200 for cumulative
+Metal1 to Metal4 area (Ant.b), and counted again on Metal5, TopMetal1 and
+TopMetal2::
+
+    u_core.u_datapath.g_lane[1].g_other.u_lane.group_q[26]  sum_m1_m4 200.811  (Metal4 194.7, Metal3 4.5)
+    u_core.u_datapath.u_nco.index_e3[61]                    sum_m1_m4 200.830  (Metal4 132.4, Metal3 66.5)
+
+Release 1.2's stream had none. Sign-off's antenna check reported 0 nets
+over a rule on this database; the kit's unmodified antenna deck was not run
+on its own. The two nets stay as listed misses; no repair was made.
+
+``make picture`` on the same build folder wrote ``runs/final.png`` and
+``runs/spares_decap.png`` from this database. The picture rules followed the
+files' dates, so the sign-off run had kept the pictures of the checkout; they
+now follow the content hash of their inputs, like the stages.
 
 Landing checks
 --------------

@@ -13,104 +13,103 @@ that the host loaded over SPI is done. The die is 2.805 x 2.805 mm with a
 
 ## Status
 
-The chip is **not signed off**. Release 1.3 is the current design: a SEARCH
-entry whose first bin plus bin count is 32 to 46 now ends the list with
-ERR_JOB, and ID bits 15:8 read the revision 0x03 (doc/interface.rst, Job
-entries and ID register). Its RTL also holds release 1.2's change, `irq` on a
-refused command, which release 1.2 made in metal. Release 1.3 is laid out by
-a new run of the whole flow from synthesis, not by a metal change. That run
-routed clean (0 DRC markers, setup -0.050 ns and hold -0.040 ns after detailed
-route). With fanout repair kept off nets that exceed the limit only by antenna
-diodes, the four scripted ECO rounds ended at setup +0.167 ns and hold
-+0.060 ns, and the sign-off command, run on that database for its logic,
-layout and timing checks alone, passed setup (+0.333 ns) and hold (+0.075 ns)
-but failed its clock check: shift port skew 2.033 ns against 1.5 ns at the
-canceller's w1 registers, and a 218.69 ps clock edge against 150 ps at seven
-r2 registers of the store (runs/release_1_3.rst, Early sign-off of the second
-ECO run). Both misses come from the clock tree that the flow built, and a
-clock-tree repair stage now runs between the third and fourth ECO rounds
-(`flow/eco_clock.tcl`). On its database the sign-off command's timing group
-passed the clock check (21 of 21 items) and missed setup on two canceller
-endpoints (worst -0.508 ns). After the fourth ECO round, which gave those
-registers clock delay cells, the timing group passed every check: setup
-+0.345 ns, hold +0.075 ns, shift port skew 1.435 ns against 1.5 ns (now on
-the early side, at `finish_err_job`), clock slew 110.5 ps
-(runs/release_1_3.rst, Clock tree repair stage). On the fifth round's
-database, the one that is streamed, the command's logic, layout and timing
-groups passed 19 checks with only the routing 'tool:' row open (setup
-+0.346 ns, hold +0.075 ns). Its stream, fill and full `make signoff` (DRC,
-LVS, bench, coverage, mutants, gate simulation, own checks) had not finished
-when this README was written, so release 1.3 has no sign-off verdict yet.
+The chip is **not signed off**: the sign-off command ends in SIGNOFF OPEN,
+with only its routing item open, which it cannot judge for a padded chip.
+Release 1.3 is the current design: a SEARCH entry whose first bin plus bin
+count is 32 to 46 ends the list with ERR_JOB, and ID bits 15:8 read the
+revision 0x03 (doc/interface.rst, Job entries and ID register). Its RTL also
+holds release 1.2's change, `irq` on a refused command, which release 1.2 made
+in metal. Release 1.3 is laid out by a new run of the whole flow from
+synthesis, with five scripted ECO rounds and a clock-tree repair stage
+between the third and the fourth (runs/release_1_3.rst).
 
-The picture shows release 1.3's layout after the fourth ECO round of its
-second ECO run at ec25c7d, before the clock-tree repair. The figures below are
-release 1.2's, the last
-layout judged by the sign-off command: its `make signoff SIGNOFF_FLAGS=--record` at a82f58e,
-on the databases that a run at 8d500e0 built from an empty `build/`
-(runs/release_1_2.rst, Run at a82f58e), with the own checks that ran beside
-it, except where the source says otherwise. That run ends in SIGNOFF OPEN with
-29 checks passed. Only the routing item is open, which the command cannot
-judge for a padded chip: it counts the kit's pad pins and bond pads on
-TopMetal2 as routing above Metal5. It stands in `signoff/pending` as a 'tool:'
-row, and the own `routing_layers` check, which measures the routed wires,
-passes in its place. Release 1.2 is **not closed** to its own bars, because
-418 logic cells lie over 150 um from every unused spare group on its layout.
+The figures below come from release 1.3's `make signoff SIGNOFF_FLAGS=--record`
+in a fresh clone of 7da3cd4, except where the source says otherwise
+(runs/release_1_3.rst, Sign-off). That run used a build folder whose
+databases earlier runs had built from the same stage inputs: the stages up
+to the finish at c24a976, the ECO rounds at ec25c7d and 2cf21c4, each kept
+by its content hash. It streamed, filled and signed off the fifth
+ECO round's database. The sign-off command passed 28 checks, among them
+setup (+0.346 ns), hold (+0.075 ns), DRC, LVS, bench, coverage, mutants and
+gate simulation, and left only the routing item open. That item stands in
+`signoff/pending` as a 'tool:' row: the command counts the kit's pad pins and
+bond pads on TopMetal2 as routing above Metal5, and the own `routing_layers`
+check, which measures the routed wires, passes in its place. The own checks
+all passed but `supply_droop`, which is listed open in `signoff/pending`.
+
+The picture at the top shows release 1.3's final database, written by
+`make picture` on the build folder of that run.
 
 | target | requirement | measured | source |
 |---|---|---|---|
 | pass length | at most 1,030 cycles | 1,024 cycles | sign-off, bench `workload` |
-| testbench on RTL | every run passes | 12 of 12 runs, 17 of 17 items | sign-off |
+| testbench on RTL | every run passes | 17 of 17 items | sign-off |
 | testbench on the kit's SRAM models | every run passes | 11 of 11 runnable runs, logs identical to the own models; the fault run needs the own models' stuck-bit hook, so the target ends FAILED | `make bench-kit-models` on release 1.3's RTL and testbench at 46abf8b (runs/release_1_3.rst) |
 | coverage | 90% of lines and branches | 97.4% of lines, 92.1% of branches | sign-off |
 | mutants | 85% of all, 70% in control | 26 of 30, 18 of 20 | sign-off |
+| surviving mutants | each shown to change no port | all six (4, 9, 18, 30, 93, 98) proved; every bad input fails | `make formal` |
 | gate simulation | synthesized and final netlist | 24 of 24 items | sign-off |
 | equivalence, RTL match, structure, crossings | clean | pass | sign-off |
-| setup, every mode, slow corner | no negative slack | +0.252 ns | sign-off |
-| hold, every mode, slow and fast corners | no negative slack | +0.076 ns | sign-off |
-| flow's own final slack | 50 ps setup, 20 ps hold | +0.101 ns setup (functional), +0.094 ns (capture), +0.060 ns hold | release 1.2's `eco_timing` check on its ECO database |
-| frozen figures of release 1.1 | no cell added, removed, moved or resized; at most 20 nets rerouted | 0, 0, 0, 0; 20 nets; 15 of 15 frozen items | sign-off, goals |
-| antennas, the kit's stricter view | no marker on the final stream | 0 markers on rules Ant.a to Ant.i | the stricter antenna view on release 1.2's stream, beside the run (runs/release_1_2.rst) |
-| held masks of release 1.2 | Via3 and every layer above it unchanged | 35 held layer and datatype pairs equal; changes on Metal1 to Metal3, Via1 and Via2 only | release 1.2's `held-masks` check on its stream, beside the run (runs/release_1_2.rst) |
+| setup, every mode, slow corner | no negative slack | +0.346 ns | sign-off |
+| hold, every mode, slow and fast corners | no negative slack | +0.075 ns | sign-off |
+| flow's own final slack | 50 ps setup, 20 ps hold | +0.177 ns setup, +0.060 ns hold | the last ECO round's report |
+| antennas, the kit's stricter view | no marker on the final stream | 16 markers on two nets, at a cumulative ratio of 200.81 and 200.83 against 200 (not met) | `make antenna-strict` on the run's stream, beside it |
 | port budgets against the clock pad | the specification's budgets | pass (`sdc`) | sign-off |
-| port skew | 0.5 ns from the mean (1.5 ns in shift) | 0.475 ns in capture, 0.122 ns in func (`clk`), 1.437 ns in shift | sign-off |
-| clock slew at register pins | 150 ps at the typical corner | 149.34 ps | sign-off |
-| slew, load, fanout | tool limits | no miss; worst load 281.1 fF of 300 fF | sign-off |
+| port skew | 0.5 ns from the mean (1.5 ns in shift) | 0.292 ns in func (`clk`), 0.486 ns in capture (fast corner), 1.435 ns in shift | sign-off |
+| clock slew at register pins | 150 ps at the typical corner | 110.5 ps | sign-off |
+| slew, load, fanout | tool limits | no miss; worst load 282.5 fF of 300 fF, worst pad output slew 1.175 ns of 1.2 ns | sign-off |
 | placement, macros, grid, antennas | clean | pass | sign-off |
-| routing layers | signal routing on Metal1 to Metal5 | no routed wire above Metal5 outside the pads | `make routing_layers`; sign-off's item open as a `tool:` row |
+| routing layers | signal routing on Metal1 to Metal5 | no routed wire above Metal5 outside the pads (926,151 shapes on 63,571 nets) | `make routing_layers`; sign-off's item open as a `tool:` row |
 | DRC and LVS | no marker | DRC clean (main, extra and density rules), LVS 25 of 25 | sign-off |
-| static IR drop, sign-off | 1.6% per rail at the pass's power | VDD 0.687%, VSS 0.443% | sign-off |
-| static IR drop, own check | 2% per rail at 1.25 times, each half of the pass | VDD 0.865% and 0.840%, VSS 0.499% and 0.483% (groups A and B); sign-off's VDD scaled to 1.25 times is 0.858% | `make ir_drop` |
+| static IR drop, sign-off | 1.6% per rail at the pass's power | VDD 0.668%, VSS 0.414% | sign-off |
+| static IR drop, own check | 2% per rail at 1.25 times, each half of the pass | VDD 0.842% and 0.839%, VSS 0.473% and 0.513% (groups A and B) | `make ir_drop` |
 | die area | at most 7,868,025 um2 | 7,868,025 um2 (2,805 um square) | sign-off, goal |
-| utilization at the floorplan | 53%, within a point | 52.7% | `make check-floorplan` |
-| spare cells | at most 2% of cell area, every logic cell within 150 um of a group | 1.88%, farthest 137.3 um | `make check-floorplan` |
-| spares after release 1.2's ECO | every logic cell within 150 um of an unused group | 6 cells used in 3 of 87 groups; 418 logic cells over 150 um, farthest 636.5 um (not met) | release 1.2's `spare_reach` check |
-| grid current density | kit's DC limits at 1.25 times, each half of the pass | worst 59.8% of the limit (a Metal1 rail) | `make current_density` |
-| decoupling capacitance | droop within the 5% allowance (estimate) | 2.05 nF added; ngspice transient of package, grid and die: 7.35% at the step and 7.26% in steady passes at an assumed 2.0 nH a core pad, 5% at 1.16 nH (open) | `make supply_droop`, pending row (doc/power.rst, Supply droop) |
+| utilization at the floorplan | 53%, within a point | 52.8% | `make check-floorplan` |
+| spare cells | at most 2% of cell area, every logic cell within 150 um of a group | 89 groups, 1.92%, farthest 138.2 um at placement; no spare is used | `make check-floorplan` |
+| grid current density | kit's DC limits at 1.25 times, each half of the pass | worst 65.6% of the limit (a Metal1 rail) | `make current_density` |
+| decoupling capacitance | droop within the 5% allowance (estimate) | 1.99 nF of decap; ngspice transient of package, grid and die: 7.75% at the step and 7.70% in steady passes at an assumed 2.0 nH a core pad, 5% at 1.14 nH (open) | `make supply_droop`, pending row (doc/power.rst, Supply droop) |
 | flops behind clock gates | at least 92% | 98.72% | `make gated_flops` |
-| idle and capture-only power | at most 12% and 20% of full load | 3.89% and 4.87% of 59.2 mW of standard-cell power | `make power_ratios`, doc/power.rst |
-| SRAM enables in a netlist simulation | only in a pass or capture | no enable outside its window, no BIST enable in the workload; 11,264 A-port and 1,024 B-port cycles in each bank, 551 in the results SRAM | `make sram_enables` |
+| idle and capture-only power | at most 12% and 20% of full load | 3.78% and 4.72% of 58.8 mW of standard-cell power | `make power_ratios` |
+| SRAM enables in a netlist simulation | only in a pass or capture | no enable outside its window | `make sram_enables` |
 | MBIST on the final netlist | passes with the kit's SRAM models, finds faults | pass in 5,107 cycles from MBIST_START to `irq`; both stuck bits found with the own models | `make mbist_netlist mbist_fault_netlist` |
 | test-mode change rule (design review CR-6) | clean start after test mode | 17 of 17 checks, no unknown output, RTL and netlist | `make test_mode_change test_mode_change_netlist` |
 | control outputs after reset (four-state) | none unknown | none unknown in 421 cycles, RTL and netlist | `make reset_xstate` |
 | scan shift through every chain | every chain | 4 chains of 1,779 and 1,780 flops pass | `make scan_shift` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | no violation | `make tm2_spacing` |
 | bond pads on their slots | the specification's slot rule | 44 of 44 within 0.001 um | `make check_pinout` |
-| placed cells | about 31,000 (estimate) | 64,963 placed, decap and fill aside (1,392 of them spares), 47,314 synthesized from the patched RTL (47,212 in release 1.1) | sign-off |
+| placed cells | about 31,000 (estimate) | 65,267 placed, decap and fill aside (1,424 of them spares), counted on the final database; 47,369 synthesized (sign-off) | sign-off and a count of the final database |
 
 Rows marked "sign-off" come from the sign-off command in that run, and the
-others from the own checks that ran beside it, except the kit-model,
-stricter antenna and held-mask rows. The rows that name release 1.2's own
-checks ran from eco/ at a82f58e, and the current build does not run them.
+others from the own checks that ran beside it in the same `make signoff`,
+except the kit-model row, the stricter antenna row, which ran in a second
+clone on the run's stream while the command ran, and the cell count.
 
 What stays open or unchecked:
 
-- release 1.3's layout: the stream, fill and full `make signoff` of the
-  fifth ECO round's database are still to come; its logic, layout and
-  timing groups pass, but no figure in the table above describes release
-  1.3's layout (runs/release_1_3.rst)
-- release 1.3's shift port skew, 1.435 ns against 1.5 ns, is thin; its worst
-  register, `finish_err_job`, sits on a leaf that the ECO's shift-skew step
-  cannot delay for want of launch slack (0.191 ns)
+- the routing top-layer item, a 'tool:' row, open in release 1.3's sign-off
+  with signoff 1.6d as in every earlier release
+- the supply droop at the start of a pass: 93.0 mV, 7.75% of the supply,
+  against the 5% allowance with an assumed package of 2.0 nH and 80 mOhm a
+  core pad; the lumped model reaches 5% at 1.14 nH, and the integration notes
+  set 1.1 nH as the package bound (doc/power.rst, Supply droop; own check
+  `supply_droop`, a pending row). It is an estimate from a lumped model
+- the kit's stricter antenna view finds two nets over its ratio, by less than
+  half a percent: 200.81 at the scan flop `group_q[26]` of lane 1 and 200.83
+  at the NCO's `index_e3[61]`, against 200 (16 markers, rule Ant.b on Metal4
+  to TopMetal2, cumulative). Sign-off's antenna check reports no net over a
+  rule; no repair was made
+- release 1.3's sign-off run is not one run from an empty build folder at one
+  commit: its databases come from earlier runs on the same build folder, kept
+  by content hash. No run of 7da3cd4 from an empty build folder was made: its
+  stages took 9 h 31 min and the sign-off command 1 h 56 min on this machine
+- thin clock margins of release 1.3: the shift port skew is 1.435 ns against
+  1.5 ns, on the early side at `finish_err_job`, whose leaf the ECO's
+  shift-skew step cannot delay for want of launch slack (0.191 ns), and the
+  capture port skew at the fast corner is 0.486 ns against 0.5 ns
+  (`miso_q`)
+- the clock-tree stage builds nested clock-gate trees from leaves; only the
+  scripted clock-tree repair after routing mends them (runs/release_1_3.rst,
+  Clock tree repair stage)
 - the header comment of `flow/eco.tcl` still speaks of four ECO rounds, and
   its hold-margin comment of the third and fourth; the flow now runs five
   rounds with the clock-tree stage between the third and the fourth, all
@@ -118,35 +117,12 @@ What stays open or unchecked:
   repeats the legalization, rerouting and antenna steps of `flow/eco.tcl`
   instead of sharing them. Editing `flow/eco.tcl` would rerun every round,
   so both wait for the next change of the ECO stage
-- release 1.2's sign-off run is not one run from an empty build folder at
-  one commit: the databases come from the run at 8d500e0, and the sign-off
-  command and own checks from the run at a82f58e on that build folder, which
-  rebuilt no stage. No run of a82f58e from an empty build folder was made,
-  because it takes about ten hours on this machine
-- the supply droop at the start of a pass: 88.2 mV, 7.35% of the supply,
-  against the 5% allowance with an assumed package of 2.0 nH and 80 mOhm a
-  core pad; the lumped model reaches 5% at 1.16 nH, which the integration
-  notes set as the package bound (doc/power.rst, Supply droop; own check
-  `supply_droop`, a pending row). It is an estimate from a lumped model
-- the reach of the unused spare groups on the release 1.2 database, a bar of
-  release 1.2 that is not met: 418 logic cells lie over 150 um from every
-  group that has no used cell (farthest 636.5 um); 13 of them already did on
-  release 1.1, and a metal-only change cannot add groups (release 1.2's own
-  check `spare_reach`)
-- the routing top-layer item, a 'tool:' row, tried again with signoff 1.6d
-  on release 1.1 and on release 1.2, unchanged
-- the thin clock margins of release 1.1, which release 1.2 keeps: clock slew
-  149.34 ps against 150 ps (`u_nco.freq[20]`), shift port skew 1.437 ns
-  against 1.5 ns and capture port skew 0.475 ns against 0.5 ns
 - the surviving mutants: all six that sign-off's mutants check names (4, 9,
   18, 30, 93 and 98) are proved to change no port from reset (`make formal`,
   runs/mutants.rst), under the shared model settings and a bound on the
   `spi_sck` pin from the interface specification; that a reset between two
-  `clk` edges is covered by the unit proofs is argued, not proved. The proofs
-  of the assumptions behind mutants 4 and 18 came after 8d500e0 and ran in
-  the release 1.2 run at a82f58e. Sign-off's own check still counts the
-  survivors, and the proofs have not yet run on release 1.3's RTL in a
-  `make signoff`
+  `clk` edges is covered by the unit proofs is argued, not proved. Sign-off's
+  own check still counts the survivors
 - the current-density check uses the kit's limits, which hold for 105 C, at
   the 125 C slow corner without derating, and judges no edge that lies only on
   a cell, SRAM or pad pin
@@ -157,7 +133,8 @@ What stays open or unchecked:
   extraction at the worst endpoint of the release 1.1 layout, and single
   endpoints differ by up to 0.5 ns either way (runs/rc_calibration.rst)
 - the spare flops are not marked dont_touch until the clock tree is built,
-  because the tree builder stops on such a flop
+  because the tree builder stops on such a flop, and the reach of the spare
+  groups is measured at placement, not on the final database
 - the landing checks (`bash .ci/run`) aim at 20 minutes; a run of ec25c7d
   took 1,151 s at nice 10 beside an ECO run, its function step 587 s, after
   the testbench build went from about 16 minutes to 64 s
@@ -168,7 +145,7 @@ Cells: synthesis gave 48,179 cells without buffers at `LANES` = 8 and 44,175 at
 `LANES` = 6, so the design uses six lanes, the setting nearest the estimate of
 31,000. The canceller (about 7,900 cells), the job list (1,024 flops) and the
 6,600 tie cells that hold the reset pins of flops without a reset make the
-difference. The tree, repair buffers, hold cells and the 1,392 spare cells
+difference. The tree, repair buffers, hold cells and the 1,424 spare cells
 bring the routed count to about 65,000. The locked `cells` limit of 62,000
 bounds synthesized cells.
 
@@ -182,7 +159,7 @@ hierarchy to run.
 | 1.0 | d0d8392 (flow of c066da5, rebuilt byte for byte by 23e3771) | 0x01 | no decap, no spare cells, plain fill | SIGNOFF OPEN, 29 passed, only the routing 'tool:' row open; setup +0.237 ns, hold +0.059 ns |
 | 1.1 | 7c319a6 (the run's checkout; later commits change only documents and run records) | 0x01 | 2.05 nF of decap, 87 spare groups of 16 cells, grid current density checked | SIGNOFF OPEN, 28 passed, only the routing 'tool:' row open; setup +0.252 ns, hold +0.076 ns; flow's own +0.101 ns and +0.060 ns |
 | 1.2 | a82f58e (the sign-off run's checkout; its databases were built at 8d500e0, and the commits between change no design, flow or sign-off file; later commits change the stricter antenna target, a log name and documents) | 0x02 | release 1.1's base layers with six spare cells rewired on Metal1 to Metal3 and Via1, Via2: `irq` on a refused command, metal revision 0x02 | SIGNOFF OPEN, 29 passed, only the routing 'tool:' row open; setup +0.252 ns, hold +0.076 ns; flow's own +0.101 ns and +0.060 ns; own checks pass but the pending `supply_droop` and `spare_reach` rows, so not closed |
-| 1.3 | not yet fixed: the RTL is that of c24a976 | 0x03 | a new run of the whole flow from the release 1.3 RTL (end bin of a SEARCH in six bits, and release 1.2's `irq` change) | not yet run in full; logic, layout and timing checks on the database before the clock-tree repair: SIGNOFF FAIL on the clock check, setup +0.333 ns, hold +0.075 ns |
+| 1.3 | 7da3cd4 (the sign-off run's checkout; its databases were built by the same flow files at c24a976, ec25c7d and 2cf21c4 on one build folder, and the commits between change no flow or design file; later commits change the picture rules, the stricter antenna target and documents) | 0x03 | a new run of the whole flow from the release 1.3 RTL (end bin of a SEARCH in six bits, and release 1.2's `irq` change), five ECO rounds and a clock-tree repair stage; no spare used | SIGNOFF OPEN, 28 passed, only the routing 'tool:' row open; setup +0.346 ns, hold +0.075 ns; flow's own +0.177 ns and +0.060 ns; own checks pass but the pending `supply_droop` row; the stricter antenna view finds two nets at a ratio of 200.8 |
 
 Release 1.0 in figures, from its clean run (runs/clean_signoff.rst): setup
 +0.237 ns and hold +0.059 ns in sign-off, flow's own final slack +0.075 ns
@@ -254,6 +231,7 @@ the own checks at 3 threads (`CHECKS_THREADS`), whatever the core count.
 | release 1.0, fresh clone of d0d8392 | a slower machine, core count not recorded | about 4 h 35 min by difference (clock tree 28 min, global route 34, detailed route 63, ECO fill about 75) | 1 h 55 min, of which the DRC decks 109 min | 6 h 30 min |
 | release 1.1, fresh clone of 7c319a6 (runs/release_1_1.rst, Third run) | 15 cores, 48 GiB | 5 h 11 min (clock tree 22 min, global route 36, detailed route 54, four ECO rounds 44, 29, 31 and 18, stream and fill 62) | 1 h 38 min, the DRC decks ending at 98 min | 6 h 50 min |
 | release 1.2, fresh clones of 8d500e0 and a82f58e on one build folder (runs/release_1_2.rst, Clean run) | 15 cores at 2.0 GHz, 47 GiB, a slower machine | 7 h 1 min to the metal ECO (clock tree 31 min, global route 37, detailed route 109, four ECO rounds 91, 48, 44 and 30, metal ECO 11), then the release 1.2 stream and fill 79 | 1 h 53 min, the DRC decks ending at 113 min | 12 h 11 min of run time over two sessions, of which a fill cut at the first session's end took 44 min and a first sign-off at 8d500e0, stopped, 72 min |
+| release 1.3, clones of c24a976, ec25c7d, 2cf21c4 and 7da3cd4 on one build folder (runs/release_1_3.rst) | 15 cores at 2.0 GHz, 47 GiB | 9 h 31 min of stage time (clock tree 17 min, global route 88, detailed route 80, ECO rounds 64, 42 and 62, clock-tree repair 33, ECO rounds 53 and 36, stream and fill 84) | 1 h 56 min, the DRC decks ending at 115 min | over four sessions; stages cut by a session's end are not counted |
 
 The release 1.1 times are longer because decap adds 62,935 fixed cells to
 every detailed route and devices to DRC and LVS, and because the ECO needs
