@@ -398,6 +398,11 @@ now follow the content hash of their inputs, like the stages.
 Landing checks
 --------------
 
+``bash .ci/run`` in a fresh clone of 7e3430e with an empty ``HOME`` and an
+empty build folder, with no other run on the machine, passed 7 of 7 steps in
+740 s: function 366 s, formal 732 s, flow to placement 536 s, early sign-off
+91 s and the floorplan checks 34 s and 79 s, in three lanes side by side.
+
 ``bash .ci/run`` in a fresh clone of ec25c7d with an empty ``HOME``, at nice
 10 beside the second ECO run, passed 7 of 7 steps in 1,151 s; the function
 step took 587 s, where it took 2,368 s at 4716446, because the testbench now

@@ -135,11 +135,11 @@ What stays open or unchecked:
 - the spare flops are not marked dont_touch until the clock tree is built,
   because the tree builder stops on such a flop, and the reach of the spare
   groups is measured at placement, not on the final database
-- the landing checks (`bash .ci/run`) aim at 20 minutes; a run of ec25c7d
-  took 1,151 s at nice 10 beside an ECO run, its function step 587 s, after
-  the testbench build went from about 16 minutes to 64 s
-  (runs/release_1_3.rst, Testbench build time). One run within the aim, on a
-  shared machine, does not show the margin
+- the landing checks (`bash .ci/run`) aim at 20 minutes; a run of 7e3430e
+  on an otherwise idle machine took 740 s, its longest lane the formal
+  proofs (732 s), and a run of ec25c7d took 1,151 s at nice 10 beside an ECO
+  run (runs/release_1_3.rst, Landing checks). Two runs do not show the
+  margin on a slower or shared machine
 
 Cells: synthesis gave 48,179 cells without buffers at `LANES` = 8 and 44,175 at
 `LANES` = 6, so the design uses six lanes, the setting nearest the estimate of
