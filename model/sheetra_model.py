@@ -161,12 +161,16 @@ def mix(store_i, store_q, index):
 
 # Lanes and detector
 
-def correlate(mixed_i, mixed_q, prn, phases):
-    codes = replica(prn, phases)
-    lane_count = len(phases)
+def correlate_codes(mixed_i, mixed_q, codes):
+    """Coherent sums per lane and millisecond of replicas given as one row of signs a lane."""
+    lane_count = len(codes)
     ci = (codes * mixed_i[:BURST]).reshape(lane_count, 4, CODE_SAMPLES).sum(axis=2)
     cq = (codes * mixed_q[:BURST]).reshape(lane_count, 4, CODE_SAMPLES).sum(axis=2)
     return ci, cq
+
+
+def correlate(mixed_i, mixed_q, prn, phases):
+    return correlate_codes(mixed_i, mixed_q, replica(prn, phases))
 
 
 def detect(ci, cq):
@@ -741,6 +745,14 @@ def case_jobs(lanes):
         script.start(STATUS_DONE | STATUS_ERR_JOB)
     script.check_entry((1 - 1) * 16 + 0)
 
+    # Search every PRN in one bin, so that each PRN's code reaches an entry
+    script.load_list([search_job(prn_mask(range(1, 33)), 8, 1, 1992, 1)])
+    script.start(STATUS_DONE)
+    expect_peak(chip, 15, 8, 2000)
+    check_code_sensitivity(chip, range(1, 33), 8, 1992)
+    for prn in range(1, 33):
+        script.check_entry((prn - 1) * 16 + 8)
+
     script.finish()
     return samples, script
 
@@ -918,6 +930,55 @@ def lose_word(chip, cycle, neighbour):
 
 
 EDGE_WORDS = ((0, 1), (511, 510), (512, 513), (1022, 1021))
+
+
+def stage_chips(stages):
+    """C/A chips with G2 taken as the XOR of the given G2 stages (a set, as the chip's tap mask)."""
+    g1 = [1] * 10
+    g2 = [1] * 10
+    chips = np.zeros(1023, dtype=np.int64)
+    for m in range(1023):
+        chips[m] = g1[9]
+        for stage in stages:
+            chips[m] ^= g2[stage - 1]
+        g1_feedback = g1[2] ^ g1[9]
+        g2_feedback = g2[1] ^ g2[2] ^ g2[5] ^ g2[7] ^ g2[8] ^ g2[9]
+        g1 = [g1_feedback] + g1[:9]
+        g2 = [g2_feedback] + g2[:9]
+    return chips
+
+
+def tap_variants(prn):
+    """G2 stage sets with one of the PRN's two taps replaced by another stage or by none."""
+    first, second = G2_TAPS[prn]
+    right = frozenset((first, second))
+    variants = set()
+    for kept in (first, second):
+        for other in range(0, 11):
+            stages = frozenset(stage for stage in (kept, other) if stage)
+            if stages != right:
+                variants.add(stages)
+    return sorted(variants, key=sorted)
+
+
+def check_code_sensitivity(chip, prns, bin_number, phase):
+    """Stop unless a one-pass SEARCH entry changes when any tap of its PRN is replaced."""
+    index = carrier_index(chip.carrier_word(bin_number))
+    mixed_i, mixed_q = mix(chip.store_i, chip.store_q, index)
+    phases = [(phase + 2 * lane) % CODE_SAMPLES for lane in range(chip.lanes)]
+    offsets = (np.arange(BURST, dtype=np.int64)[None, :] - np.asarray(phases, dtype=np.int64)[:, None]) % CODE_SAMPLES
+    count = 0
+    for prn in prns:
+        entry = chip.results[(prn - 1) * 16 + bin_number]
+        for stages in tap_variants(prn):
+            codes = (1 - 2 * np.repeat(stage_chips(stages), 4))[offsets]
+            ci, cq = correlate_codes(mixed_i, mixed_q, codes)
+            probe = merge_pass(None, zip(detect(ci, cq), phases), True)
+            if probe == entry:
+                raise AssertionError(f"scenario: PRN {prn} with G2 stages {sorted(stages)} gives the entry "
+                                     f"of its own taps in bin {bin_number}")
+            count += 1
+    print(f"  every PRN entry changes under each of {count} one-tap code faults")
 
 
 def check_search_sensitivity(chip, prn, bin_number, phase, passes):

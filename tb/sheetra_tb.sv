@@ -1013,10 +1013,19 @@ module sheetra_tb;
         expect_quiet("at the end");
     endtask
 
+    // Drive PRN 3 at phase 1000 at the fastest front-end rate, from settle + 100 cycles after fe_en rises
+    task automatic drive_prn3_burst(input int settle);
+        make_signal(3, 1000);
+        fork
+            fe_drive(fast_fe_ns(), settle + 100, 0, 1'b0);
+        join_none
+    endtask
+
     // Capture watchdog
     task automatic test_watchdog();
         longint      took;
         int          settle;
+        logic [63:0] entry;
 
         read_id();
         settle = 400;
@@ -1056,12 +1065,20 @@ module sheetra_tb;
         expect_status("after the watchdog in mid-capture", ST_DONE | ST_ERR_WATCHDOG | ST_ABORTED, 32'h0000_FFFF);
         clear_flags();
 
+        // Record a whole burst after the watchdog in mid-capture and search it
+        // The watchdog ends the recording, so the next CAPTURE starts at store word 0 with the
+        // front-end domain reset. A recording left running would place the burst at another
+        // phase or end early, and the peak would move or fall.
+        note("CAPTURE of a whole burst after the watchdog in mid-capture, then SEARCH");
+        drive_prn3_burst(settle);
+        load_jobs({job_capture(settle), job_search(1, 994, 1, 0, 32'h4)});
+        run_list(400000, ST_DONE | 32'h0001_0000, "for the capture after the watchdog in mid-capture");
+        read_entry(entry_address(3, 0), entry);
+        expect_peak("PRN 3 bin 0 after the watchdog in mid-capture", entry, 1000);
+
         // Record again after the watchdog, then abort and run a pass
         note("CAPTURE with fe_clk running after the watchdog, then ABORT");
-        make_signal(3, 1000);
-        fork
-            fe_drive(fast_fe_ns(), settle + 100, 0, 1'b0);
-        join_none
+        drive_prn3_burst(settle);
         load_jobs({job_capture(settle), job_search(1, 994, 1, 0, 32'h4)});
         reg_write(REG_CONTROL, CMD_START);
         repeat (settle + 8000) @(posedge clk);
