@@ -431,3 +431,58 @@ proofs, so the command still counts 4, 18, 30, 93 and 98 as survivors. A proof
 here does not change its count. The sign-off mutants check was not run again
 for the proofs of mutants 18 and 30, nor for ``spi_write_hold``,
 ``datapath_idle_quiet`` and ``mbist_quiet``.
+
+One-line faults outside the draw
+--------------------------------
+
+Two one-line faults of the RTL passed every bench run at 5a1f65d. Neither is
+among the mutants that the sign-off command draws. Each is now caught by a
+bench run, with no RTL change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - what it changes
+     - the run that catches it
+     - the first failing check
+   * - ``rtl/sequencer.sv:327``, ``capture_run <= 1'b0`` removed from the
+       watchdog branch of the recording state
+     - The recording goes on after the watchdog ends the list. The next
+       CAPTURE starts at the store word where the stopped one ended, with the
+       front-end domain still out of reset, and ends early.
+     - ``watchdog``: after the watchdog in mid-capture, a CAPTURE of a whole
+       burst (PRN 3 at phase 1000) and a one-pass SEARCH, whose entry must
+       hold the clean peak at phase 1000.
+     - entry PRN 3 bin 0 reads best (604, 1002) instead of (327040, 1000)
+   * - ``rtl/code_gen.sv:87``, PRN 16's G2 taps (9, 10) read as (9, 9)
+     - PRN 16's replica becomes G1 XOR G2 stage 9.
+     - ``jobs``: a closing one-pass SEARCH of all 32 PRNs in bin 8, every
+       entry compared with the model.
+     - RESULT_LO and RESULT_HI of entry 248 (PRN 16, bin 8) differ
+
+The first fault needed a whole recording after the watchdog: the ABORT that
+the watchdog run made next clears ``capture_run`` itself, and the SEARCH after
+it compared only STATUS. The second needed PRN 16 searched; before this change
+21 of the 32 PRNs were never searched by any run. The jobs case now reaches
+every PRN's taps, and while it writes the case the model checks that each of
+576 one-tap replacements (a PRN's taps with one tap moved to another stage or
+dropped) changes that PRN's entry (Test cases, Cases).
+
+``make -f tb/faults.mk bench-faults`` builds a copy of the bench for each fault
+in ``tb/faults.py`` and requires the run that it names to print BENCH FAIL,
+after the same run passed on the design's RTL. A fault line that no longer
+reads as given stops it, and a run that ends without BENCH FAIL, by a pass, a
+crash or the time-out, fails it. The landing checks run it as their fourth
+lane. At bc18c44 it caught both faults, with the failing checks in the table,
+in the working tree and again in the landing checks from a fresh clone with an
+empty build folder (248 s for the lane, 8 of 8 steps passed in 716 s).
+The same target on the bench and cases of 5a1f65d failed for both: each run
+ended with code 0 and no BENCH FAIL.
+
+The two runs grew from 0.7 s to 4.0 s (``watchdog``) and from 3.9 s to 7.4 s
+(``jobs``). The twelve runs now take 48.6 s together on this machine (12 runs
+side by side), against 40.0 s before, above the 40 s that the sign-off
+command's manual advises for all runs together. The gate simulation of the
+sign-off command was not run on the new runs, because the final database of
+release 1.3 is not on this machine (see the README's open items).

@@ -1,10 +1,4 @@
-# One-line RTL faults that the bench must catch
-#
-# Each fault in tb/faults.py is built into its own copy of the bench, and the
-# run that it names must print BENCH FAIL. The same run must first pass on the
-# design's RTL. A build that fails, a run that ends without BENCH FAIL (a pass,
-# a crash or the time-out) or a source line that no longer reads as the fault
-# expects fails the target.
+# Bench runs on one-line RTL faults
 
 FAULT_DIR     ?= build/bench_faults
 FAULT_THREADS ?= 3
@@ -17,10 +11,13 @@ FAULT_RUNS    := $(sort $(foreach fault,$(FAULTS),$(shell python3 tb/faults.py r
 
 bench-faults: $(addprefix fault-,$(FAULTS))
 
-# The runs pass on the design's RTL
+# Pass the same runs on the design's RTL
 fault-reference:
 	$(MAKE) -f tb/bench.mk THREADS=$(FAULT_THREADS) $(addprefix run-,$(FAULT_RUNS))
 
+# Build each fault into its own bench and run the run that it names
+# Only BENCH FAIL in the log counts as caught, because a pass, a crash and the time-out all end
+# without it.
 $(addprefix fault-,$(FAULTS)): fault-%: fault-reference
 	@mkdir -p $(FAULT_DIR)/$*
 	python3 tb/faults.py write $* $(FAULT_DIR)/$* > $(FAULT_DIR)/$*/files.txt

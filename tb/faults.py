@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# RTL copies with one-line faults that a named bench run must catch
+# One-line RTL faults
 
 import argparse
 import json

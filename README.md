@@ -37,18 +37,27 @@ bond pads on TopMetal2 as routing above Metal5, and the own `routing_layers`
 check, which measures the routed wires, passes in its place. The own checks
 all passed but `supply_droop`, which is listed open in `signoff/pending`.
 
+After that run the bench gained two checks, with no RTL change: the
+`watchdog` run records and searches a whole burst after the watchdog ends a
+recording, and the `jobs` case ends with a SEARCH of all 32 PRNs, so that a
+one-line fault in the recording's end or in any PRN's G2 taps fails a run
+(runs/mutants.rst, One-line faults outside the draw). Sign-off's bench,
+coverage and mutants checks passed again on them at bc18c44 in the landing
+checks; its gate simulation was not run on them (see the open items).
+
 The picture at the top shows release 1.3's final database, written by
 `make picture` on the build folder of that run.
 
 | target | requirement | measured | source |
 |---|---|---|---|
 | pass length | at most 1,030 cycles | 1,024 cycles | sign-off, bench `workload` |
-| testbench on RTL | every run passes | 17 of 17 items | sign-off |
+| testbench on RTL | every run passes | 17 of 17 items | sign-off; again at bc18c44 with the new checks (landing checks) |
 | testbench on the kit's SRAM models | every run passes | 11 of 11 runnable runs, logs identical to the own models; the fault run needs the own models' stuck-bit hook, so the target ends FAILED | `make bench-kit-models` on release 1.3's RTL and testbench at 46abf8b (runs/release_1_3.rst) |
-| coverage | 90% of lines and branches | 97.4% of lines, 92.1% of branches | sign-off |
-| mutants | 85% of all, 70% in control | 26 of 30, 18 of 20 | sign-off |
+| coverage | 90% of lines and branches | 98.9% of lines, 96.7% of branches (97.4% and 92.1% in release 1.3's sign-off, before the PRN search) | sign-off's function group at bc18c44 (landing checks) |
+| mutants | 85% of all, 70% in control | 26 of 30, 18 of 20 | sign-off; the same at bc18c44 (landing checks) |
 | surviving mutants | each shown to change no port | all six (4, 9, 18, 30, 93, 98) proved; every bad input fails | `make formal` |
-| gate simulation | synthesized and final netlist | 24 of 24 items | sign-off |
+| one-line faults outside the draw | each fails a bench run | 2 of 2 caught (`watchdog`, `jobs`); the bench of 5a1f65d caught neither | `make -f tb/faults.mk bench-faults` at bc18c44 |
+| gate simulation | synthesized and final netlist | 24 of 24 items on the bench of 7da3cd4; not run with the new `watchdog` and `jobs` checks | sign-off |
 | equivalence, RTL match, structure, crossings | clean | pass | sign-off |
 | setup, every mode, slow corner | no negative slack | +0.346 ns | sign-off |
 | hold, every mode, slow and fast corners | no negative slack | +0.075 ns | sign-off |
@@ -135,9 +144,18 @@ What stays open or unchecked:
 - the spare flops are not marked dont_touch until the clock tree is built,
   because the tree builder stops on such a flop, and the reach of the spare
   groups is measured at placement, not on the final database
-- the landing checks (`bash .ci/run`) aim at 20 minutes; a run of 7e3430e
-  on an otherwise idle machine took 740 s, its longest lane the formal
-  proofs (732 s), and a run of ec25c7d took 1,151 s at nice 10 beside an ECO
+- sign-off's gate simulation has not run the `watchdog` and `jobs` runs as
+  they stand since bc18c44: the command needs the final database, and the
+  build folder of release 1.3 is not on this machine; a rebuild takes about
+  9 h 31 min of stages and 1 h 56 min of sign-off
+- the twelve bench runs take 48.6 s together on this machine (12 side by
+  side), above the 40 s that the sign-off command's manual advises for all
+  runs together; they took 40.0 s before the two new checks
+- the landing checks (`bash .ci/run`) aim at 20 minutes; a run of bc18c44
+  from an empty build folder and HOME on an otherwise idle machine passed 8
+  of 8 steps in 716 s, its longest lane the flow (716 s), then the formal
+  proofs (657 s), the function group (340 s) and the fault lane (248 s); a
+  run of 7e3430e took 740 s, and a run of ec25c7d took 1,151 s at nice 10 beside an ECO
   run (runs/release_1_3.rst, Landing checks). Two runs do not show the
   margin on a slower or shared machine
 
@@ -259,15 +277,17 @@ run (runs/release_1_1.rst, Third run).
 | `make pinout` | writes doc/pinout.rst from the final GDS |
 | `make power_report` | the power of every window by group and corner (doc/power.rst) |
 | `make bench-kit-models` | every testbench run on the kit's SRAM models |
+| `make -f tb/faults.mk bench-faults` | one-line RTL faults, each of which a named bench run must fail on |
 | `make views` | GDS, LEF, Liberty, netlists, SPEF and SDC in build/handoff/ |
 | `bash .ci/run` | the landing checks |
 
-The test command is `bash .ci/run`. It runs three lanes side by side: the
+The test command is `bash .ci/run`. It runs four lanes side by side: the
 model's self-test and `signoff run signoff/sheetra_chip.toml --only
 lock,design,bench,coverage,mutants`; `make formal`; and the flow through placement (which fails on an
 unconstrained endpoint, an unmatched constraint, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, the
-floorplan check and its three bad spare layouts. It prints each step's time
+floorplan check and its three bad spare layouts; and the one-line RTL faults
+that the bench must catch. It prints each step's time
 and ends with a line `N passed, N failed`, in which a step that gave no
 verdict counts as failed.
 
